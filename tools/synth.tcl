@@ -25,7 +25,7 @@ set_design_rules -same_polarity
 
 read_rtl -top kwango {*}$rtl_files
 link_design kwango
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc $sdc_file
 
 # Cells that synthesis must not choose: pads (instantiated only), scan flops
 # (swapped in by the floorplan), latches and clock gates (instantiated only),
