@@ -1,7 +1,5 @@
 # Kwango-SAR functional mode
 
-source /opt/signoff/sdc.tcl
-
 # Clocks
 create_clock -name core_clk -period 9.434 [get_ports core_clk]
 create_clock -name cb_clk -period 10.0 [get_ports cb_clk]
@@ -87,3 +85,17 @@ foreach other {cb_clk pb_clk spi_sclk} {
     # No hold relation between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
 }
+
+# The cell bus, the packet bus and SPI are asynchronous to each other as
+# well. Their only paths are the scan inputs shared with cell bus pins
+# (cb_data[6] into the packet bus chain, cb_data[7] into the SPI chain),
+# which carry nothing in function, so one bus period bounds them.
+set packet_clocks [get_clocks {pb_clk pb_clk_fb pb_clk_out}]
+# Cell bus into the packet bus, bounded by one bus period
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks cb_clk] -to $packet_clocks
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks cb_clk] -to $packet_clocks
+# Cell bus into SPI, bounded by one bus period
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks cb_clk] -to [get_clocks spi_sclk]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks cb_clk] -to [get_clocks spi_sclk]

@@ -1,7 +1,5 @@
 # Kwango-SAR scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # Clocks, each pin driven by the tester at 25 MHz
 set shift_period 40.0
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
@@ -87,4 +85,16 @@ foreach other {cb_clk pb_clk spi_sclk} {
     set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
     # No hold relation between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
+}
+
+# The tester clocks of the cell bus, the packet bus and SPI are asynchronous
+# to each other too. Their paths are the scan inputs, each timed to its own
+# chain's clock and to cb_clk, where they are also cell bus pins.
+set packet_clocks [get_clocks {pb_clk pb_clk_fb pb_clk_out}]
+foreach {from to} [list [get_clocks cb_clk] $packet_clocks $packet_clocks [get_clocks cb_clk] \
+                       [get_clocks cb_clk] [get_clocks spi_sclk] [get_clocks spi_sclk] [get_clocks cb_clk]] {
+    # Between the bus clocks, bounded by one shift period
+    set_max_delay -ignore_clock_latency $shift_period -from $from -to $to
+    # No hold relation between asynchronous clocks
+    set_false_path -hold -from $from -to $to
 }
