@@ -195,6 +195,30 @@ proc find_inst {pattern} {
     return [lindex $found 0]
 }
 
+# Lockup latch ahead of the packet bus chain
+# The pb_clk_fb flops are clocked after the pb_clk_out pad's round trip,
+# several ns after every pb_clk flop and after the tester's scan input, so
+# no chain order gives them hold in shift. A latch that is open while pb_clk
+# is low passes each bit half a shift period after the edge that launched it.
+proc lockup_latch {name data_net clock_net near} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    foreach inst [list $latch $tie] {
+        $inst setLocation [[$near getBBox] xMin] [[$near getBBox] yMin]
+        $inst setPlacementStatus PLACED
+    }
+    set reset_net [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $reset_net
+    [$latch findITerm RESET_B] connect $reset_net
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm GATE_N] connect $clock_net
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    return $out
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < 8} {incr i} {
     set chain [lindex $chains $i]
@@ -203,6 +227,9 @@ for {set i 0} {$i < 8} {incr i} {
         utl::error FLW 406 "scan: chain $i ends on a synchronizer's first stage [$last getName]"
     }
     set previous [core_net_of_input "cb_data\[$i\]"]
+    if {$i == 6} {
+        set previous [lockup_latch scan_lockup_pb_clk_fb $previous [core_net_of_input pb_clk] [lindex $chain 0]]
+    }
     foreach inst $chain {
         [$inst findITerm SCD] connect $previous
         set previous [q_net $inst]
@@ -225,3 +252,4 @@ for {set i 0} {$i < 8} {incr i} {
     utl::info FLW 407 "scan: chain $i holds [llength $chain] flops, from cb_data\[$i\] to [$mux getName]"
 }
 close $report
+global_connect

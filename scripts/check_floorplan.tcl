@@ -433,6 +433,15 @@ proc next_on_chain {net chain {inverted 0}} {
             } else {
                 set end [$inst getName]
             }
+        } elseif {$pin eq "D" && [string match sg13g2_dllrq_* $master]} {
+            lappend ::lockups($chain) [$inst getName]
+            lassign [next_on_chain [[$inst findITerm Q] getNet] $chain $inverted] further further_end
+            if {$further ne ""} {
+                set next $further
+            }
+            if {$further_end ne ""} {
+                set end $further_end
+            }
         } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
             set output [expr {$kind eq "buf" ? "X" : "Y"}]
             set flip [expr {$kind eq "inv" ? !$inverted : $inverted}]
@@ -508,6 +517,9 @@ for {set i 0} {$i < 8} {incr i} {
         }
         if {!$seen_feedback} {
             miss "chain $i does not start on the pb_clk_fb flops"
+        }
+        if {![info exists ::lockups($i)]} {
+            miss "chain $i reaches the pb_clk_fb flops through no lockup latch"
         }
     }
     incr stitched [llength $chain]

@@ -83,6 +83,11 @@ from = ["u_core.u_dp_reset.stage2", "u_core.u_pb_reset.stage2"]
 to = ["u_core.u_cell_fifo.g_word[*].word_data", "u_core.u_pkt_fifo.g_word[*].word_data"]
 reason = "the FIFO storage is cleared by the read side's reset; a word that this reset changes is never read, because the read side stays closed until the alive and acknowledge handshake has reopened both sides"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_pb_clk_fb"]
+reason = "lockup latch of the packet bus scan chain, open while pb_clk is low, ahead of the pb_pa capture flop that runs on the clock fed back through the pb_clk_out pad; it carries only scan data"
+
 # Timing
 # pb_clk_fb is pb_clk after the pb_clk_out pad, where the pb_pa capture register is clocked
 [[timing.clock]]
