@@ -12,14 +12,14 @@ HANDOFF := $(BUILD)/kwango
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/kwango_func.sdc
 SHIFT_SDC := constraints/kwango_shift.sdc
-FLOW_SDC := constraints/kwango_flow.sdc
+FLOW_SDC := constraints/kwango_flow.sdc constraints/kwango_layout_clocks.sdc
 FLOW_FILES := flow/config.mk flow/backend.mk $(wildcard flow/*.tcl) $(FUNC_SDC) $(FLOW_SDC)
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS)
 
-.PHONY: all ci route signoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
+.PHONY: all ci route flow-timing signoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
 all: ci
 
 CI_TARGETS := function reset-x synth floorplan place check-floorplan check-constraints early equivalence
@@ -130,14 +130,32 @@ reset-x:
 	grep -q '^RESET-X PASS' $(BUILD)/reset_x/sim.log
 
 # Clock tree, routing and the final database
-$(eval $(call stamp,route,$(STAMPS)/place.sum))
+$(eval $(call stamp,route,$(STAMPS)/place.sum $(SHIFT_SDC)))
 route: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(STAMPS)/route.sum $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(FLOW) do-cts do-route do-finish > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	$(FLOW) do-cts > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    KWANGO_SHIFT_SDC="$(addprefix $(CURDIR)/,$(SHIFT_SDC) constraints/kwango_layout_clocks.sdc)" >> $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	$(FLOW) do-route do-finish >> $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
 	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.v $(HANDOFF)/final.v
 
 include flow/finish.mk
+
+# Worst slack of the final layout as the flow's timer sees it, in each mode
+# at the slow and the fast corner, for the correlation with sign-off
+MODE_SDC_func := $(FUNC_SDC) constraints/kwango_layout_clocks.sdc
+MODE_SDC_shift := $(SHIFT_SDC) constraints/kwango_layout_clocks.sdc
+flow-timing: route
+	mkdir -p $(BUILD)/reports
+	for mode in func shift; do for corner in slow fast; do \
+	    sdc="$(addprefix $(CURDIR)/,$(MODE_SDC_func))"; \
+	    test $$mode = shift && sdc="$(addprefix $(CURDIR)/,$(MODE_SDC_shift))"; \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$${corner} \
+	        KWANGO_MODE=$$mode KWANGO_MODE_SDC="$$sdc" CORNERS=$$corner \
+	        > $(BUILD)/reports/flow_timing_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	    echo "$$mode $$corner: $$(grep -h '^worst slack' $(BUILD)/reports/flow_timing_$${mode}_$${corner}.log | tr '\n' ' ')"; \
+	done; done
 
 # Own checks of the final layout, beside the sign-off run
 CHECKS := $(BUILD)/checks

@@ -14,7 +14,7 @@ export CTS_BUF_DISTANCE = 200
 # want 1.05 ns of input hold at the slow corner, so hold gets some margin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_clock_tree.tcl
-export KWANGO_SDC_FILES = $(PROJECT_DIR)/constraints/kwango_func.sdc $(PROJECT_DIR)/constraints/kwango_flow.sdc
+export KWANGO_SDC_FILES = $(foreach sdc,kwango_func kwango_flow kwango_layout_clocks,$(PROJECT_DIR)/constraints/$(sdc).sdc)
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
