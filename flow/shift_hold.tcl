@@ -21,7 +21,23 @@ puts "shift hold before repair"
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The later repairs in function mode rebuffer nets and would take these
+# delay cells out again, so they are held
+set held 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "shift hold: $held new cells held"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

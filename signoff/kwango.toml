@@ -88,6 +88,13 @@ what = "latch"
 names = ["scan_lockup_pb_clk_fb"]
 reason = "lockup latch of the packet bus scan chain, open while pb_clk is low, ahead of the pb_pa capture flop that runs on the clock fed back through the pb_clk_out pad; it carries only scan data"
 
+[[crossing]]
+scheme = "other"
+from = ["cb_data[6]"]
+to = ["scan_lockup_pb_clk_fb"]
+modes = ["func"]
+reason = "cb_data[6] is also the packet bus chain's scan input, and the lockup latch passes it only to the scan input of the pb_pa capture flop, which takes its functional input while scan_en is low; in function nothing the latch holds is ever captured"
+
 # Timing
 # pb_clk_fb is pb_clk after the pb_clk_out pad, where the pb_pa capture register is clocked
 [[timing.clock]]
