@@ -13,7 +13,13 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
     || { tail -30 $(1)/synth.log; exit 1; }
 
 # Place and route: the flow's own variables that pick the tool
-FLOW_TOOL_VARS := OPENROAD_EXE=/usr/local/bin/laypnr
+LAYOUT_TOOL := /usr/local/bin/laypnr
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# An OpenROAD script on the final layout: $(call layout_script,SCRIPT,LOG)
+# The script's inputs come in the environment.
+layout_script = $(LAYOUT_TOOL) -no_splash -no_init -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1 \
+    || { tail -20 $(2); exit 1; }
 
 # Equivalence of the placed netlist with the RTL: $(call prove_equal,WORK_DIR,NETLIST,STAGES,RTL_FILES)
 EQUIV_INPUTS := tools/eqcheck.yaml tools/eqcheck_pads.v tools/tools.mk
