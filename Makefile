@@ -19,7 +19,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS)
 
-.PHONY: all ci route signoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
+.PHONY: all ci route signoff handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
 all: ci
 
 CI_TARGETS := function reset-x synth floorplan place check-floorplan check-constraints early equivalence
@@ -162,6 +162,50 @@ signoff: gds
 	    status=$$?; tail -40 $(BUILD)/signoff_run.log; \
 	    $(MAKE) --no-print-directory own-checks reset-x || status=1; \
 	    exit $$status
+
+# Hand-off views for chip integration, not part of CI
+# Netlists, SPEF and GDS are built and never committed. The SPEF comes from
+# OpenROAD's extraction with the flow's rules, as in the sign-off run, and
+# the timing models read it one corner a session.
+NUM_CORES ?= 8
+HANDOFF_WORK := $(BUILD)/handoff
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/kwango_$(corner).spef)
+HANDOFF_LIBERTY := $(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/kwango_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/final.gds $(HANDOFF)/kwango_pg.v $(HANDOFF)/kwango.v $(HANDOFF_SPEF) \
+    $(HANDOFF)/kwango_func.sdc $(HANDOFF)/kwango_shift.sdc $(HANDOFF)/kwango.lef $(HANDOFF_LIBERTY) \
+    $(HANDOFF)/pad_list.rst
+
+handoff: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "hand-off view missing or empty: $$view"; exit 1; }; done
+	@cmp -s doc/pad_list.rst $(HANDOFF)/pad_list.rst \
+	    || { echo "doc/pad_list.rst differs from the pad list of this layout, $(HANDOFF)/pad_list.rst"; exit 1; }
+	@ls -l $^
+
+$(HANDOFF)/kwango_pg.v $(HANDOFF)/kwango.v $(HANDOFF)/kwango.lef &: $(HANDOFF)/final.def scripts/write_views.tcl
+	mkdir -p $(HANDOFF_WORK)
+	DEF=$< OUT=$(HANDOFF) $(call layout_script,scripts/write_views.tcl,$(HANDOFF_WORK)/write_views.log)
+
+$(HANDOFF_SPEF) &: $(HANDOFF)/final.def scripts/extract_spef.tcl
+	mkdir -p $(HANDOFF_WORK)
+	DEF=$< OUT=$(HANDOFF) openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/extract_spef.tcl \
+	    > $(HANDOFF_WORK)/extract_spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract_spef.log; exit 1; }
+
+# The delivered constraints leave out the line that sources the sign-off
+# command's helpers. Neither mode calls them, and integration has no copy of
+# that file.
+$(HANDOFF)/kwango_%.sdc: constraints/kwango_%.sdc
+	mkdir -p $(@D)
+	grep -v '^source /opt/signoff/sdc.tcl' $< > $@
+
+$(HANDOFF)/kwango_%.lib: $(HANDOFF)/kwango_%.spef $(HANDOFF)/final.def $(HANDOFF)/kwango_func.sdc \
+    scripts/timing_model.tcl views/bondpad_70x70.lib
+	mkdir -p $(HANDOFF_WORK)
+	DEF=$(HANDOFF)/final.def SDC=$(HANDOFF)/kwango_func.sdc SPEF=$< CORNER=$* LIB=$@ WORK=$(HANDOFF_WORK) \
+	    $(call layout_script,scripts/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
+
+$(HANDOFF)/pad_list.rst: $(HANDOFF)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst
+	python3 scripts/pad_list.py $< --out $@
 
 clean:
 	rm -rf $(BUILD)/*
