@@ -23,4 +23,6 @@ signoff run 2         timing only      +0.211   0.00     -4.30    \-       \-   
 
 The checks of the flow were each run once on a broken input, as
 ``05_check_faults.rst`` records, and the equivalence job's settings are
-decided in ``06_equivalence.rst``.
+decided in ``06_equivalence.rst``. ``09_handoff_views.rst`` has the
+hand-off views of 35736a2, with their parasitics and timing models compared
+against the sign-off run and flat timing.
