@@ -204,7 +204,7 @@ $(HANDOFF)/kwango_%.lib: $(HANDOFF)/kwango_%.spef $(HANDOFF)/final.def $(HANDOFF
 	DEF=$(HANDOFF)/final.def SDC=$(HANDOFF)/kwango_func.sdc SPEF=$< CORNER=$* LIB=$@ WORK=$(HANDOFF_WORK) \
 	    $(call layout_script,scripts/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
 
-$(HANDOFF)/pad_list.rst: $(HANDOFF)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst
+$(HANDOFF)/pad_list.rst: $(HANDOFF)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst doc/integration.rst
 	python3 scripts/pad_list.py $< --out $@
 
 clean:

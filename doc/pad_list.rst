@@ -10,15 +10,16 @@ at the I/O supply, so their domain is I/O, and only the VDD and VSS pads feed
 the core.
 
 Pads are numbered in package order, counter-clockwise as seen from above the
-die, starting with the northmost pad of the west edge. Numbering runs south
-along the west edge, east along the south edge, north along the east edge and
-west along the north edge. Bond pad centres are in die coordinates, with the
+die, starting with the northmost pad of the west edge, as in the integration
+notes. Numbering runs south along the west edge, east along the south edge,
+north along the east edge and west along the north edge. Bond pad centres are in die coordinates, with the
 origin at the die's lower left corner. The die is 2716 x 3500 um.
 
 The script that writes this list also checks it. Each signal pad must sit on
 the edge and use the cell that the interface specification gives in its
-section Pins, the supply pads must match its counts, and each edge must hold
-its pads in the order of the plan's section Pad ring.
+section Pins, and the supply pads must match its counts. Each edge must hold
+its pads in the order of the plan's section Pad ring, and each number must
+name the pad that the integration notes give it in their section Pads.
 
 === =========== ================ ===== ====================== ====== ======== ========
 no. pad         instance         side  cell                   domain x (um)   y (um)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pad list of the final layout, checked against the interface specification and the plan."""
+"""Pad list of the final layout, checked against the interface specification, plan and integration notes."""
 
 import argparse
 import os
@@ -219,7 +219,16 @@ def plan_order(path):
     return order
 
 
-def check(rows, expected, supplies, order):
+def integration_numbers(path):
+    """Pad names by package number, from the pad table of the integration notes."""
+    numbers = {}
+    for row in simple_table(section_text(open(path).read(), "Pads")):
+        if row[0].isdigit():
+            numbers[int(row[0])] = row[2].strip("`")
+    return numbers
+
+
+def check(rows, expected, supplies, order, numbers):
     signals = {row["signal"]: row for row in rows if row["cell"] not in SUPPLY_CELLS}
     for name, want in expected.items():
         row = signals.get(name)
@@ -254,6 +263,13 @@ def check(rows, expected, supplies, order):
             miss(f"{side} edge, pad {place + 1} from the {order[side]['from']}: "
                  f"{got} where the plan has {want}")
 
+    if len(numbers) != len(rows):
+        miss(f"the integration notes number {len(numbers)} pads, the layout has {len(rows)}")
+    for row in rows:
+        listed = numbers.get(row["number"])
+        if listed is not None and listed != row["signal"]:
+            miss(f"pad {row['number']} is {row['signal']}, the integration notes say {listed}")
+
 
 def table(rows, die):
     header = ["no.", "pad", "instance", "side", "cell", "domain", "x (um)", "y (um)"]
@@ -281,15 +297,16 @@ at the I/O supply, so their domain is I/O, and only the VDD and VSS pads feed
 the core.
 
 Pads are numbered in package order, counter-clockwise as seen from above the
-die, starting with the northmost pad of the west edge. Numbering runs south
-along the west edge, east along the south edge, north along the east edge and
-west along the north edge. Bond pad centres are in die coordinates, with the
+die, starting with the northmost pad of the west edge, as in the integration
+notes. Numbering runs south along the west edge, east along the south edge,
+north along the east edge and west along the north edge. Bond pad centres are in die coordinates, with the
 origin at the die's lower left corner. The die is {die[2] - die[0]:g} x {die[3] - die[1]:g} um.
 
 The script that writes this list also checks it. Each signal pad must sit on
 the edge and use the cell that the interface specification gives in its
-section Pins, the supply pads must match its counts, and each edge must hold
-its pads in the order of the plan's section Pad ring.
+section Pins, and the supply pads must match its counts. Each edge must hold
+its pads in the order of the plan's section Pad ring, and each number must
+name the pad that the integration notes give it in their section Pads.
 
 {chr(10).join(lines)}
 """
@@ -301,6 +318,7 @@ def main():
     parser.add_argument("--out", help="the list as reST; written only when nothing is missed")
     parser.add_argument("--interface", default=os.path.join(PROJECT, "doc/interface.rst"))
     parser.add_argument("--plan", default=os.path.join(PROJECT, "doc/plan.rst"))
+    parser.add_argument("--integration", default=os.path.join(PROJECT, "doc/integration.rst"))
     args = parser.parse_args()
 
     die, components, port_of_pad = read_def(args.def_file)
@@ -312,7 +330,8 @@ def main():
     if not expected:
         miss("no pins read from the interface specification")
     order = plan_order(args.plan)
-    check(rows, expected, supplies, order)
+    numbers = integration_numbers(args.integration)
+    check(rows, expected, supplies, order, numbers)
 
     if misses:
         print(f"pad_list: {len(rows)} pads, {len(misses)} {'miss' if len(misses) == 1 else 'misses'}")

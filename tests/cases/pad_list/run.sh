@@ -4,7 +4,8 @@
 # tests/cases/pad_list/run.sh FINAL_DEF
 # cb_clav and spi_miso trade places across edges, which the pin table of the
 # interface specification catches. pb_data[3] and pb_data[4] trade places on
-# the east edge, which only the plan's pad order catches.
+# the east edge, which the pin table passes and the pad order of the plan and
+# the numbering of the integration notes catch.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 check=$here/../../../scripts/pad_list.py
