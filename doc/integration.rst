@@ -234,7 +234,7 @@ service, clear its ENABLE bit and then issue CLOSE.
 Hand-off views
 --------------
 
-The Makefile collects the hand-off views from the routed design in
+``make handoff`` collects the hand-off views from the routed design in
 ``build/kwango/``.
 
 .. list-table::
@@ -245,25 +245,50 @@ The Makefile collects the hand-off views from the routed design in
      - file
      - contents
    * - GDS
-     - ``kwango.gds``
-     - the die with pads, seal ring and fill
+     - ``final.gds``
+     - the die with pads, bond pads, seal ring and fill
    * - LEF
      - ``kwango.lef``
-     - outline, pad openings and blockages
+     - outline, the bond pads as pins on TopMetal2, and every layer blocked
+       over the die
    * - Liberty
      - ``kwango_slow_1p08V_125C.lib``, ``kwango_typ_1p20V_25C.lib``,
        ``kwango_fast_1p32V_m40C.lib``
-     - pin timing at the three corners
+     - pin timing of the function mode at the three corners
    * - netlist
      - ``kwango.v``
-     - routed netlist with scan chains, without fill and tap cells
+     - routed netlist with scan chains and signal pads, without fill cells,
+       supply pads, corners and bond pads
+   * - netlist
+     - ``kwango_pg.v``
+     - the same with every pad-ring cell and the supply connections, for LVS
    * - SPEF
      - ``kwango_slow_1p08V_125C.spef``, ``kwango_typ_1p20V_25C.spef``,
        ``kwango_fast_1p32V_m40C.spef``
-     - extracted parasitics for each corner
+     - extracted parasitics at maximum, typical and minimum RC
    * - SDC
      - ``kwango_func.sdc``, ``kwango_shift.sdc``
      - constraints of the two modes
+   * - pads
+     - ``pad_list.rst``
+     - the pad list of ``doc/pad_list.rst``, with bond pad centres
+
+The parasitics are extracted once with the flow's rules for the platform.
+The maximum and minimum RC files scale every capacitance by 1.12 and 0.88
+and keep the resistance, as the sign-off run does.
+
+The Liberty models hold ``test_mode`` and ``scan_en`` at 0. They carry no
+derates and no timing exceptions, so the SDC's 5% derates, its multicycle
+path from ``spi_cs_n`` to ``spi_miso`` and its bounds apply on top. Note that
+the models have no check on ``pb_pa``, because its capture clock returns
+through the ``pb_clk_out`` pad and a model can relate a check only to a clock
+pin. The 4.5 ns budget of ``pb_pa`` to ``pb_clk_out`` in the interface
+specification is met in flat timing. Against flat timing of the same layout
+the models are within 0.23 ns at every port check, and never optimistic by
+more than 10 ps.
+
+The SDC files are those of ``constraints/`` less the line that sources the
+sign-off command's helpers, which neither mode calls.
 
 Scan access
 -----------
