@@ -3,7 +3,7 @@ Hand-off views of 35736a2
 
 ``make handoff`` was run on a copy of the routed and filled layout of
 35736a2, the layout of signoff run 2, without routing it again. It wrote
-every view in 1 min 19 s on two threads, about 45 s of it in the
+every view in 1 min 19 s on two threads (1 min 20 s on a second run), about 45 s of it in the
 extraction. The pad list came out with 0 misses and is committed as
 ``doc/pad_list.rst``.
 
@@ -92,11 +92,18 @@ The pad list case (``tests/cases/pad_list/run.sh``) on the final DEF::
     MISS cb_clav is on the north edge, the specification says west
     MISS west edge, pad 1 from the south: spi_miso where the plan has cb_clav
     MISS north edge, pad 10 from the west: cb_clav where the plan has spi_miso
-    pad_list: 88 pads, 4 misses
+    MISS pad 30 is spi_miso, the integration notes say cb_clav
+    MISS pad 79 is cb_clav, the integration notes say spi_miso
+    pad_list: 88 pads, 6 misses
     u_pad_pb_data_3 and u_pad_pb_data_4 swapped
     MISS east edge, pad 13 from the south: pb_data[4] where the plan has pb_data[3]
-    pad_list: 88 pads, 1 miss
+    MISS pad 56 is pb_data[4], the integration notes say pb_data[3]
+    MISS pad 57 is pb_data[3], the integration notes say pb_data[4]
+    pad_list: 88 pads, 3 misses
     pad_list case: pass (both swaps caught)
+
+The swap on the east edge keeps every pad on its edge and cell, so the pin
+table of the interface specification alone passes it.
 
 Not checked: LVS of ``kwango_pg.v`` against the GDS, gate simulation of
 ``kwango.v``, any read of the delivered shift-mode SDC, and the LEF abstract
