@@ -50,7 +50,7 @@ OpenROAD   slow    146     -3.632, earliest arrival at ``pb_clk_out``   43
 
 "Optimistic" counts checks where the model is more than 10 ps better than
 flat timing. The router's outputs agree with flat timing within 7 ps, and
-its input checks are 0.1 to 0.23 ns tighter at the slow corner, never
+its input checks are up to 0.23 ns tighter at the slow corner, never
 looser. OpenROAD's model puts the earliest arrival at ``spi_miso`` 2.23 ns
 late and lacks the path from ``pb_clk`` to ``pb_clk_out``, so the router
 writes the models. The median difference of the router's models is 4 ps
