@@ -85,6 +85,11 @@ foreach other {cb_clk pb_clk spi_sclk} {
     # No hold relation between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
 }
+# The cell bus pins reach core_clk registers only as the scan inputs of
+# chains 0 to 4, whose shift-mode hold delay would not fit in one core period
+# behind the cell bus budget. They carry nothing in function, so two core
+# periods bound them.
+set_max_delay -ignore_clock_latency 18.868 -from [get_ports {cb_data[*]}] -to [get_clocks core_clk]
 
 # The cell bus, the packet bus and SPI are asynchronous to each other as
 # well. Their only paths are the scan inputs shared with cell bus pins

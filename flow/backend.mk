@@ -17,6 +17,11 @@ export POST_CTS_TCL = $(FLOW_DIR)post_clock_tree.tcl
 export KWANGO_SDC_FILES = $(foreach sdc,kwango_func kwango_flow kwango_layout_clocks,$(PROJECT_DIR)/constraints/$(sdc).sdc)
 export HOLD_SLACK_MARGIN = 0.1
 
+# Shift-mode hold repair
+# It runs on placement estimates after the tree, and sign-off's extracted
+# view found up to 0.17 ns less hold than it aimed for at 0.1.
+export SHIFT_HOLD_MARGIN = 0.25
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_global_route.tcl

@@ -26,7 +26,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
 # The later repairs in function mode rebuffer nets and would take these
 # delay cells out again, so they are held
