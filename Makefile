@@ -130,7 +130,7 @@ reset-x:
 	grep -q '^RESET-X PASS' $(BUILD)/reset_x/sim.log
 
 # Clock tree, routing and the final database
-$(eval $(call stamp,route,$(STAMPS)/place.sum $(SHIFT_SDC)))
+$(eval $(call stamp,route,$(STAMPS)/place.sum $(SHIFT_SDC) tools/repair.tcl))
 route: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(STAMPS)/route.sum $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

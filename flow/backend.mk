@@ -19,7 +19,9 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Shift-mode hold repair
 # It runs on placement estimates after the tree, and sign-off's extracted
-# view found up to 0.17 ns less hold than it aimed for at 0.1.
+# view found up to 0.17 ns less hold than it aimed for at 0.1. Only the ends
+# that miss are aimed this far, since a margin for all would pad every scan
+# path that the function-mode repair left at 0.1 (6,027 cells).
 export SHIFT_HOLD_MARGIN = 0.25
 
 # Global routing

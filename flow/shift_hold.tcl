@@ -26,7 +26,8 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+source $::env(KWANGO_TOOL_HOOKS)
+repair_missed_hold $::env(SHIFT_HOLD_MARGIN)
 
 # The later repairs in function mode rebuffer nets and would take these
 # delay cells out again, so they are held
