@@ -14,7 +14,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 
 # Place and route: the flow's own variables that pick the tool
 LAYOUT_TOOL := /usr/local/bin/laypnr
-FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL) KWANGO_TOOL_HOOKS=$(CURDIR)/tools/repair.tcl
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL)
 
 # An OpenROAD script on the final layout: $(call layout_script,SCRIPT,LOG)
 # The script's inputs come in the environment.
