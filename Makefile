@@ -130,7 +130,7 @@ reset-x:
 	grep -q '^RESET-X PASS' $(BUILD)/reset_x/sim.log
 
 # Clock tree, routing and the final database
-$(eval $(call stamp,route,$(STAMPS)/place.sum $(SHIFT_SDC) tools/repair.tcl))
+$(eval $(call stamp,route,$(STAMPS)/place.sum $(SHIFT_SDC)))
 route: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(STAMPS)/route.sum $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -176,7 +176,7 @@ own-checks: gds
 # Sign-off: every result from the committed files, the whole sign-off run
 # and the own checks
 signoff: gds
-	signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 8 > $(BUILD)/signoff_run.log 2>&1; \
+	signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 8 --record > $(BUILD)/signoff_run.log 2>&1; \
 	    status=$$?; tail -40 $(BUILD)/signoff_run.log; \
 	    $(MAKE) --no-print-directory own-checks reset-x || status=1; \
 	    exit $$status

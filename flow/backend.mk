@@ -18,11 +18,10 @@ export KWANGO_SDC_FILES = $(foreach sdc,kwango_func kwango_flow kwango_layout_cl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Shift-mode hold repair
-# It runs on placement estimates after the tree, and sign-off's extracted
-# view found up to 0.17 ns less hold than it aimed for at 0.1. Only the ends
-# that miss are aimed this far, since a margin for all would pad every scan
-# path that the function-mode repair left at 0.1 (6,027 cells).
-export SHIFT_HOLD_MARGIN = 0.25
+# It runs on placement estimates after the tree, and routing took up to
+# 0.4 ns of hold from the cell bus and scan inputs, so their paths are
+# aimed at 0.5 ns.
+export SHIFT_HOLD_MARGIN = 0.5
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl

@@ -26,8 +26,11 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-source $::env(KWANGO_TOOL_HOOKS)
-repair_missed_hold $::env(SHIFT_HOLD_MARGIN)
+# Hold between registers in shift is the same as in the function-mode
+# repair, which leaves scan_en free, so only the paths from the ports are
+# repaired here, with room for what routing adds to the clock trees
+set_false_path -hold -from [all_registers]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
 # The later repairs in function mode rebuffer nets and would take these
 # delay cells out again, so they are held
