@@ -18,10 +18,10 @@ export KWANGO_SDC_FILES = $(foreach sdc,kwango_func kwango_flow kwango_layout_cl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Shift-mode hold repair
-# It runs on placement estimates after the tree, and routing took up to
-# 0.4 ns of hold from the cell bus and scan inputs, so their paths are
-# aimed at 0.5 ns.
-export SHIFT_HOLD_MARGIN = 0.5
+# It runs on placement estimates after the tree. Routing took up to 0.56 ns
+# of hold from the cell bus and scan inputs (cb_data[4] into chain 4's head,
+# aimed at 0.5 ns and left at -0.04), so their paths are aimed at 1.0 ns.
+export SHIFT_HOLD_MARGIN = 1.0
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
