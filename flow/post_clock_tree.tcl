@@ -69,6 +69,8 @@ $clock_pin disconnect
 $clock_pin connect [[[pad_of_port cb_clk] findITerm p2c] getNet]
 utl::info FLW 515 "clock tree: [$driver getName] clocked from the cb_clk pad"
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Repair
 estimate_parasitics -placement
 repair_timing_helper
