@@ -200,3 +200,6 @@ foreach inst $trunk_cells {
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
+}
