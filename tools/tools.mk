@@ -13,7 +13,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
     || { tail -30 $(1)/synth.log; exit 1; }
 
 # Place and route: the flow's own variables that pick the tool
-FLOW_TOOL_VARS := OPENROAD_EXE=/usr/local/bin/laypnr
+# The tree builder aims its leaves at a slew of 84 ps by itself, which
+# spends cells and leaves the SRAMs too little ahead of the registers that
+# write them. At 0.13 ns the register clock pins still see 60 ps at the
+# typical corner, against the 150 ps limit (runs/09_buffers.rst).
+FLOW_TOOL_VARS := OPENROAD_EXE=/usr/local/bin/laypnr CTS_TOOL_ARGS="-max_slew 0.13"
 
 # Equivalence of the placed netlist with the RTL: $(call prove_equal,WORK_DIR,NETLIST,STAGES,RTL_FILES)
 EQUIV_INPUTS := tools/eqcheck.yaml tools/eqcheck_pads.v tools/tools.mk
