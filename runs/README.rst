@@ -19,8 +19,11 @@ core for CQ 48        placement        +0.728   0.00     -0.284   0        \-   
 first route           routed, GDS      met      0.00     -2.66    0        0     \-          ``07_first_route.rst``
 signoff run 1         sign-off         met      0.00     -2.66    0        \-    \-          ``08_signoff_runs.rst``
 signoff run 2         timing only      +0.211   0.00     -4.30    \-       \-    \-          ``08_signoff_runs.rst``
+repair buffers        routed, GDS      +0.210   0.00     -4.29    0        0     \-          ``09_buffers.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
 ``05_check_faults.rst`` records, and the equivalence job's settings are
 decided in ``06_equivalence.rst``.
+``09_buffers.rst`` sorts the cells that the layout adds by cause, and
+records the scan reorder and the tree's slew aim that removed 640 of them.
