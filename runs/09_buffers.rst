@@ -75,7 +75,7 @@ Clock tree
 The core clock tree is 14 levels deep, with 738 cells at level 11 and
 1,435 leaf cells in all clocks. The leaves drive 5.6 clock pins on average
 against the fanout limit of 8, because the builder aims at 83.6 ps of slew
-at the registers (LPN-0154). The own clock report measured 0.230 ns of
+at the registers, as its log says. The own clock report measured 0.230 ns of
 skew and 1.557 ns of insertion at the slow corner, against 0.7 and 3.5 ns.
 The SRAMs were clocked 0.24 to 0.75 ns ahead of the registers.
 
@@ -146,10 +146,10 @@ run                        clock scan hold SRAM hold other hold setup fanout tot
 ========================== ===== ========= ========= ========== ===== ====== ===== ========== ================ ==========
 35736a2 flow               2230  50        569       93         1105  5190   9237  80326      1.378            0.175
 crosstalk cures off        2301  259       514       92         1184  5595   9945  83313      \-               \-
-tree -max_skew 0.35        1971  173       1135      113        986   5355   9733  103234     1.349            0.209
+skew bound 0.35 ns         1971  173       1135      113        986   5355   9733  103234     1.349            0.209
 no buffer distance         1983  145       717       90         1001  5268   9204  83842      1.288            0.212
-tree -max_slew 0.13        2098  259       36        98         1006  5324   8821  73786      1.564            0.232
-tree -no_inverters         2192  373       303       117        1012  5348   9345  89818      1.387            0.213
+slew aim 0.13 ns           2098  259       36        98         1006  5324   8821  73786      1.564            0.232
+no inverters in the tree   2192  373       303       117        1012  5348   9345  89818      1.387            0.213
 no floorplan repair        2771  1470      788       146        950   5362   11487 105598     1.287            0.221
 scan reorder               2230  14        575       95         1067  5238   9219  80070      1.380            0.208
 reorder, no distance       1983  28        717       94         1015  5304   9141  83355      1.275            0.198
@@ -174,9 +174,9 @@ the SRAMs are now 0.35 to 0.96 ns ahead of the registers at the slow corner
 (0.15 to 0.41 ns fast). Hold cells into the SRAMs fell from 569 to 35.
 Without the buffer distance the builder saves 250 to 400 clock cells, but
 the SRAMs lose their lead and take 150 to 700 more hold cells, so the
-distance stays, although the builder warns that it cannot keep it
-(CTS-0945). The crosstalk cures cost about 330 cells during placement and
-save more in the later repairs, so they stay on. A bound on skew, a tree
+distance stays, although the builder warns that it cannot keep it. The
+crosstalk cures cost about 330 cells during placement and save more in
+the later repairs, so they stay on. A bound on skew, a tree
 without inverters and taking out the floorplan's setup repair all ended
 with more cells, and none of them was kept.
 
@@ -230,7 +230,7 @@ Not checked
 -----------
 
 The crosstalk cures were judged on one placement only. The placer's seed
-could not be varied from the flow (PNR_SEED had no effect), so none of
-these changes was tried on a second placement. The slew aim was tried at
-0.13 and 0.15 ns only. The whole sign-off run (DRC, LVS, gate
-simulation and the rest) was not made on the kept layout.
+could not be varied from the flow, so none of these changes was tried on
+a second placement. The slew aim was tried at
+0.13 and 0.15 ns only. The whole sign-off run (DRC, LVS, gate simulation
+and the rest) was not made on the kept layout.
