@@ -14,7 +14,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 
 # Place and route: the flow's own variables that pick the tool
 LAYOUT_TOOL := /usr/local/bin/laypnr
-FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL)
+# The tree builder aims its leaves at a slew of 84 ps by itself, which
+# spends cells and leaves the SRAMs too little ahead of the registers that
+# write them. At 0.13 ns the register clock pins still see 60 ps at the
+# typical corner, against the 150 ps limit (runs/12_buffers.rst).
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_TOOL) CTS_TOOL_ARGS="-max_slew 0.13"
 
 # An OpenROAD script on the final layout: $(call layout_script,SCRIPT,LOG)
 # The script's inputs come in the environment.
