@@ -5,7 +5,8 @@ Kwango-SAR is delivered as a complete die with its pad ring, seal ring and
 fill, for an 88-lead QFN. The die is 2,716 by 3,500 um, with a core of
 1,955.04 by 2,736.72 um in its centre (derived in the plan, section
 Floorplan). The function, registers and reset behaviour are in the interface
-specification. These notes cover what the package, board and test teams need.
+specification. These notes cover what the package and board designers, the
+test engineers and the software writer need to bring the chip up.
 
 Pads
 ----
@@ -142,47 +143,87 @@ east, where the 20 packet bus outputs can switch in one cycle. The core draws
 about 20 mW at the typical corner (estimate, see the plan, section Power
 grid). The pad drivers draw about 70 mW from IOVDD with random data at full
 rate into 10 pF (estimate), most of it for the packet bus and ``pb_clk_out``.
-Nothing in the design depends on the order in which the two supplies come up,
-but ``rst_n`` must be held low until both are in range.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 14 16 10 14 46
 
    * - pin
      - frequency
+     - duty cycle
+     - period jitter
      - source
    * - ``core_clk``
-     - 106 MHz
+     - 106 MHz (9.434 ns)
+     - 50%
+     - 0.28 ns
      - board oscillator
    * - ``cb_clk``
      - 100 MHz
+     - 50%
+     - 0.28 ns
      - forwarded by the ATM device with the cell bus
    * - ``pb_clk``
      - 100 MHz
+     - 50%
+     - 0.28 ns
      - board, the timing source of the packet bus
-   * - ``pb_clk_out``
-     - 100 MHz
-     - forwarded by the chip to the packet bus receiver with the data
    * - ``spi_sclk``
      - up to 20 MHz
+     - 50%
+     - 0.28 ns
      - host SPI controller, low when idle, running only during a transfer
+   * - ``pb_clk_out``
+     - 100 MHz
+     - as ``pb_clk``
+     - as ``pb_clk``
+     - forwarded by the chip to the packet bus receiver with the data
 
 The four input clocks are asynchronous to each other, and any phase between
-them is allowed. Each clock is timed with 0.28 ns of setup uncertainty, which
-board jitter shares with the on-chip margins. ``pb_clk_out`` is taken back in
-through its pad to capture ``pb_pa``, so its board trace should run point to
-point to the receiver, because a reflection on it reaches that capture clock.
+them is allowed. The constraints time each clock at a 50% duty cycle. In
+function mode all flip-flops and SRAMs take the rising edge, so no path runs
+from one edge of a clock to the other, and a duty cycle away from 50% only
+narrows one phase. The sign-off run checks the minimum pulse widths at 50%
+only.
+
+The period jitter column is what the constraints leave for the clock source.
+Sign-off times the clock trees as built and covers on-chip variation with 5%
+derates, so the 0.28 ns of setup uncertainty is not spent on the chip. No
+period of an input clock may be shorter than its nominal period less 0.28 ns
+(9.154 ns for ``core_clk``, 9.72 ns for ``cb_clk`` and ``pb_clk``), noise
+picked up on the clock trace included. Hold is checked with 0.05 ns of
+uncertainty between a launch and a capture from the same source edge, where
+period jitter cancels, so hold asks nothing more of the source. A slower
+``spi_sclk`` only adds margin, because the SPI budgets scale with its period.
+
+``pb_clk_out`` is taken back in through its pad to capture ``pb_pa``, so its
+board trace should run point to point to the receiver, because a reflection on
+it reaches that capture clock.
 
 Timing at the pins
 ------------------
 
-The chip is timed with 10 pF on every output and with input edges of 0.5 ns or
-faster at the pins. Budgets count from the rising clock edge at the clock's
-own pin.
+The chip is timed with these board conditions at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - condition
+     - value
+     - pins
+   * - output load
+     - 10 pF
+     - every output, ``spi_miso`` and ``pb_clk_out`` included
+   * - input transition
+     - 0.5 ns or faster
+     - every input, the clocks and ``rst_n`` included
+
+A heavier load on an output slows its pad and uses up that pin's margin. The
+budgets below count from the rising clock edge at the clock's own pin.
 
 .. list-table::
    :header-rows: 1
@@ -200,36 +241,290 @@ own pin.
      - changes no earlier than a ``pb_clk_out`` edge and no later than 4.5 ns
        after it
    * - ``spi_mosi``, ``spi_cs_n``
-     - set up 45% of the ``spi_sclk`` period before the rising edge
+     - change no later than 45% of the ``spi_sclk`` period after a rising edge
    * - ``spi_miso``
      - valid 45% of the ``spi_sclk`` period before the next rising edge
    * - ``cb_data[7:0]``, ``pb_data[7:0]`` in shift
      - inputs change up to 10 ns after a clock edge, outputs valid 10 ns
        before the next edge
 
-``cb_clav`` misses its budget by 0.60 ns at the slow corner in the routed
-layout (the plan, section Port timing), and the sender must allow for that.
-The sign-off run gives the final figure.
+The slack at each pin will be filled in from the closing sign-off run.
 
-Reset sequence
---------------
+Power-up and reset
+------------------
 
-1. Bring up both supplies with ``rst_n`` low and ``spi_cs_n`` high.
+1. Bring up both supplies with ``rst_n`` low and ``spi_cs_n`` high, and keep
+   ``rst_n`` low until both are in range. Nothing in the design depends on the
+   order in which the two supplies come up.
 2. Run ``core_clk``, ``cb_clk`` and ``pb_clk``, and hold ``rst_n`` low for at
-   least the minimum in the interface specification (section Resets).
+   least 100 ns with all three running. The ATM device must therefore drive
+   ``cb_clk`` before ``rst_n`` is released.
 3. Release ``rst_n`` while ``spi_cs_n`` is high. The SPI bit logic is reset by
    ``spi_cs_n`` and has no synchronizer, so a release during a transfer is not
-   allowed.
-4. Poll STATUS until INIT_DONE is 1. The chip clears its tables in about
-   10 us, and ``cb_clav`` stays low until then.
-5. Write the mapping entry of each connection in use. An entry takes three
-   40-bit transfers (TABLE_ADDR, TABLE_DATA_LO, TABLE_CMD), about 6.3 us at
-   20 MHz, so all 2,048 entries take about 13 ms. Cells of connections not yet
-   enabled are dropped and counted as DROP_DISABLED.
+   allowed. A pull-up on ``spi_cs_n`` keeps it high while the host is itself
+   in reset.
+4. The chip then clears its tables in about 1,030 core cycles (9.7 us).
+   ``cb_clav`` stays low and table commands are ignored until INIT_DONE is 1.
 
-A bus side can be restarted without disturbing the other with the CB and PB
-soft resets in CONTROL, and the datapath with DP. To take a connection out of
-service, clear its ENABLE bit and then issue CLOSE.
+``test_mode`` and ``scan_en`` must be tied low on the board for function
+mode.
+
+Each bus side can be restarted without disturbing the other with the CB and
+PB soft resets in CONTROL, and the datapath with DP. Writing 1 to the bit
+starts the reset, which lasts 32 core cycles and ends by itself, and the bit
+reads 1 until then. The resets are described in the interface specification,
+section Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 100 ns, with every clock but SPI running
+     - everything, then the tables are initialised
+   * - CB
+     - 32 core cycles, timed by the chip
+     - the cell FIFO, and a cell partly taken by the core is dropped as a runt
+   * - PB
+     - 32 core cycles, timed by the chip
+     - the packet FIFO, and the frame being sent is aborted
+   * - DP
+     - 32 core cycles, timed by the chip
+     - frames in progress and queued frames, lost without a count, both FIFOs,
+       and the context and link tables, which are initialised again
+
+A port opens again once both sides of its FIFO are out of reset and the
+tables are initialised, which after ``rst_n`` or DP takes the 1,030 core
+cycles of step 4. The register file, the counters and the mapping table are
+kept through all three soft resets.
+
+SPI bring-up
+------------
+
+SPI is mode 0, most significant bit first, with ``spi_mosi`` sampled at the
+rising edge of ``spi_sclk``. Each transfer starts with a command byte whose
+bit 7 is 1 for a read and 0 for a write and whose bits 6 to 0 hold the
+register address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 28 12
+
+   * - transfer
+     - ``spi_mosi``
+     - ``spi_miso``
+     - bits
+   * - write
+     - command, then 32 data bits
+     - not used
+     - 40
+   * - read
+     - command, then 8 turnaround bits (ignored)
+     - 0 for 16 bits, then 32 data bits
+     - 48
+
+A write takes effect once its 40th bit has been sampled, and a shorter
+transfer is ignored. A read returns the register as it was at the command's
+last bit. ``spi_cs_n`` must stay high for at least 100 ns between transfers.
+The interface specification (section SPI) gives the edge timing.
+
+The registers used at bring-up are listed below (the interface specification,
+section Registers, has the rest).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - address
+     - register
+     - use at bring-up
+   * - 00
+     - ID
+     - reads 4B530001
+   * - 02
+     - STATUS
+     - bit 0 INIT_DONE, bit 1 CELL_PORT_OPEN, bit 2 PACKET_PORT_OPEN, bit 3
+       TABLE_BUSY
+   * - 03
+     - MAX_CELLS
+     - bits 9 to 0, largest frame in cells minus one, 3FF after reset
+   * - 06
+     - TABLE_ADDR
+     - bits 10 to 0 index, bits 13 to 12 table (0 for the mapping table)
+   * - 07
+     - TABLE_DATA_LO
+     - the mapping entry in bits 15 to 0
+   * - 09
+     - TABLE_CMD
+     - write bit 1 WRITE or bit 2 CLOSE, read bit 0 BUSY
+
+A mapping entry holds the DLCI in bits 15 to 6, ENABLE in bit 5 and DE_MODE in
+bits 4 and 3. Bits 2 to 0 are reserved and should be written as 0. After
+``rst_n`` all entries are 0, so all connections are disabled.
+
+The bring-up goes as follows:
+
+1. Read ID (command 80) and check for 4B530001. This proves the SPI wiring
+   and can be done while the tables are still being cleared.
+2. Read STATUS (command 82) until INIT_DONE is 1.
+3. If desired, write MAX_CELLS (command 03). A value of 0B drops frames longer
+   than the 12 cells of the workload envelope as oversize before they fill the
+   buffer.
+4. Open each connection in use by writing its mapping entry with ENABLE set,
+   in three writes: TABLE_ADDR, TABLE_DATA_LO, then TABLE_CMD with WRITE.
+5. Read STATUS until it reads 00000007, with the tables initialised, both
+   ports open and no table command busy.
+
+For example, connection 5 is sent on as DLCI 100 (064), with DE_MODE 0, by
+these three transfers:
+
+=================== ============== ======================================
+transfer            ``spi_mosi``   effect
+=================== ============== ======================================
+write TABLE_ADDR    06 00000005    mapping table, entry 5
+write TABLE_DATA_LO 07 00001920    DLCI 064, ENABLE 1, DE_MODE 0
+write TABLE_CMD     09 00000002    WRITE
+=================== ============== ======================================
+
+An entry takes about 6.3 us at 20 MHz, so all 2,048 entries take about
+13 ms. A WRITE is done within 64 core cycles, well before the next transfer
+ends, so entries can follow each other without reading BUSY. Cells of a
+connection that is not yet enabled are dropped and counted as DROP_DISABLED.
+To check an entry, write TABLE_ADDR and then TABLE_CMD with READ (09
+00000001), and read TABLE_DATA_LO (command 87).
+
+To take a connection out of service, write its entry with ENABLE 0 and then
+write TABLE_CMD with CLOSE (09 00000004). A CLOSE waits until the core is
+between two cells, so software reads TABLE_CMD (command 89) until BUSY is 0
+before the next command. The counters at 10 to 1F can be read at any time
+after reset, and a write to one clears it.
+
+Workload envelope
+-----------------
+
+The chip takes cells at the full rate of the cell bus without losing a good
+frame while the traffic stays inside these bounds (the interface
+specification, section Workload envelope):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - quantity
+     - limit
+   * - cell rate
+     - one cell every 27 ``cb_clk`` cycles (3.70 million cells a second)
+   * - connections with an open frame
+     - 128 at a time
+   * - frame length
+     - 1 to 12 cells
+   * - blocks held by open and queued frames
+     - 960
+   * - frames whose last cell has arrived but which have not left
+     - CQ_DEPTH, counted at the rate of the packet bus
+
+CQ_DEPTH is 48 in this design and can be read in CQ_LEVEL bits 22 to 16. The
+packet bus sends L + 2 bytes a frame at two bytes a ``pb_clk`` cycle while
+``pb_pa`` is high. For example, a frame of 12 cells carries at most 568
+bytes and leaves in 285 ``pb_clk`` cycles (2.85 us), while its cells take 324
+``cb_clk`` cycles (3.24 us) to arrive. Every cycle in which the receiver holds
+``pb_pa`` low comes out of that margin. After the first edge at which the chip
+sees ``pb_pa`` low it sends up to 4 more words, so the receiver must lower
+``pb_pa`` while it still has room for them.
+
+Frames of many connections that end together exceed the last bound, and the
+sender then has to stagger the frame ends. Traffic beyond the envelope is
+handled with drops, each counted by its cause. FREE_BLOCKS (04) and CQ_LEVEL
+(05) show how close the chip runs to the bounds.
+
+Scan and test mode
+------------------
+
+The chip has full scan in eight chains, none of which crosses a clock domain.
+Chain i enters on ``cb_data[i]`` and leaves on ``pb_data[i]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - function
+     - 0
+     - 0
+     - as in Clocks
+   * - shift
+     - 1
+     - 1
+     - all clock pins at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - at the shift rate, not timed
+
+The chain lengths are those that the scan stitching recorded for the layout
+of 35736a2. The lockup latch of chain 6 is not counted, because it adds no
+shift cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - chain
+     - domain
+     - clock pin
+     - scan in, out
+     - flip-flops
+   * - 0 to 4
+     - core
+     - ``core_clk``
+     - ``cb_data[i]``, ``pb_data[i]``
+     - 1,283 each
+   * - 5
+     - cell bus
+     - ``cb_clk``
+     - ``cb_data[5]``, ``pb_data[5]``
+     - 1,221
+   * - 6
+     - packet bus
+     - ``pb_clk``
+     - ``cb_data[6]``, ``pb_data[6]``
+     - 66, behind a lockup latch
+   * - 7
+     - SPI
+     - ``spi_sclk``
+     - ``cb_data[7]``, ``pb_data[7]``
+     - 121
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` high, and run
+all four clock pins at 25 MHz, as the shift constraints assume. Each scan
+input is timed against the clock of its chain and against ``cb_clk``, so a
+tester that drives the four clocks in phase and keeps to the shift budget in
+Timing at the pins meets both. With ``test_mode`` at 1 the reset
+synchronizers pass ``rst_n`` straight through, so ``rst_n`` low clears all
+flip-flops at once. The clock gates are open while ``scan_en`` is 1. Only
+shift is timed as a test mode.
+
+The first flip-flop of chain 6 is the ``pb_pa`` capture register. It runs on
+the clock that returns through the ``pb_clk_out`` pad, several ns after
+``pb_clk``, so neither the tester nor a ``pb_clk`` flip-flop ahead of it
+could give it hold. A lockup latch that is open while ``pb_clk`` is low sits
+between ``cb_data[6]`` and that register and passes each bit half a shift
+period after its launching edge. The tester must leave ``pb_clk_out``
+undriven, because the pad's input side clocks that register, and must run
+``pb_clk`` at the 50% duty cycle of the shift constraints, because the latch
+passes data only while ``pb_clk`` is low.
+
+The SRAMs are disabled during shift, and their BIST inputs are tied inactive,
+so the memories have no test access from the pins. No test patterns are
+delivered. A shift simulation through all eight chains passed on the routed
+netlist, and again after the lockup latch was added. The longest chains take
+1,283 shift cycles, 51.3 us at 25 MHz.
 
 Hand-off views
 --------------
@@ -271,7 +566,7 @@ Hand-off views
      - constraints of the two modes
    * - pads
      - ``pad_list.rst``
-     - the pad list of ``doc/pad_list.rst``, with bond pad centres
+     - the pad list that is kept with the documents, with bond pad centres
 
 The parasitics are extracted once with the flow's rules for the platform.
 The maximum and minimum RC files scale every capacitance by 1.12 and 0.88
@@ -279,69 +574,66 @@ and keep the resistance, as the sign-off run does.
 
 The Liberty models hold ``test_mode`` and ``scan_en`` at 0. They carry no
 derates and no timing exceptions, so the SDC's 5% derates, its multicycle
-path from ``spi_cs_n`` to ``spi_miso`` and its bounds apply on top. Note that
-the models have no check on ``pb_pa``, because its capture clock returns
-through the ``pb_clk_out`` pad and a model can relate a check only to a clock
-pin. The 4.5 ns budget of ``pb_pa`` to ``pb_clk_out`` in the interface
-specification is met in flat timing. Against flat timing of the same layout
-the models are within 0.23 ns at every port check, and never optimistic by
-more than 10 ps.
+path from ``spi_cs_n`` to ``spi_miso`` and its bounds apply on top. The
+models have no check on ``pb_pa`` (see Open items). Against flat timing of
+the same layout the models are within 0.23 ns at each port check, and at most
+10 ps optimistic.
 
 The SDC files are those of ``constraints/`` less the line that sources the
 sign-off command's helpers, which neither mode calls.
 
-Scan access
------------
+Open items
+----------
 
-The chip has full scan in eight chains, which never cross a clock domain.
+The design is not yet signed off. The views are built from the best routed
+design whether or not it is signed off, and the README's status table gives
+each open figure. The items still open on the sign-off pending list, and the
+one known gap in the views, affect the package, the board and the tester as
+follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 20 22
+   :widths: 22 32 46
 
-   * - chain
-     - domain
-     - clock pin
-     - scan in, out
-     - flip-flops
-   * - 0 to 4
-     - core
-     - ``core_clk``
-     - ``cb_data[i]``, ``pb_data[i]``
-     - 1,283 each
-   * - 5
-     - cell bus
-     - ``cb_clk``
-     - ``cb_data[5]``, ``pb_data[5]``
-     - 1,221
-   * - 6
-     - packet bus
-     - ``pb_clk``
-     - ``cb_data[6]``, ``pb_data[6]``
-     - 66
-   * - 7
-     - SPI
-     - ``spi_sclk``
-     - ``cb_data[7]``, ``pb_data[7]``
-     - 121
-
-To shift, hold ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` high, and run
-every clock pin at 25 MHz. With ``test_mode`` at 1 the reset synchronizers
-pass ``rst_n`` straight through, so ``rst_n`` low clears every flip-flop at
-once. The clock gates are open while ``scan_en`` is 1. The packet bus chain
-includes the ``pb_pa`` capture register on the clock fed back through the
-``pb_clk_out`` pad, which keeps running in shift. Capture cycles are given
-with ``scan_en`` at 0 at the shift rate. Only shift is timed as a test mode.
-
-The SRAMs are disabled during shift, and their BIST inputs are tied inactive,
-so the memories have no test access from the pins. No test patterns are
-delivered. The chains are checked by a shift simulation through every chain,
-which passed on the routed netlist. The longest chains take 1,283 shift
-cycles, 51.3 us at 25 MHz.
-
-Status
-------
-
-The views are built from the best routed design whether or not it is signed
-off. What is not yet signed off, with each open figure, is listed in the
-README's status table.
+   * - item
+     - figure
+     - effect
+   * - load of the ``spi_miso`` and ``pb_clk_out`` pads
+     - 10.35 and 10.39 pF at the slow corner, the 10 pF board load plus the
+       pad's input side, against tables that end at 10 pF
+     - The timer extrapolates these two pads 0.4% past their last table
+       point, so their pin timing is an estimate to that extent (run record
+       Pad load of spi_miso and pb_clk_out). A board load of 9.6 pF or less
+       on these two pins keeps both pads inside their tables.
+   * - shift-mode hold on the scan and cell bus inputs
+     - 27 endpoints, worst -4.30 ns at the slow corner (layout of 35736a2)
+     - None in function. On that layout a tester must hold these inputs for
+       at least 4.3 ns after each shift clock edge, where the budget allows
+       0 ns. The 10 ns budget leaves room for it. Later layouts repair
+       shift-mode hold in the flow, which the closing sign-off run will
+       confirm.
+   * - signal nets on TopMetal2
+     - 52 nets reach TopMetal2 only in their bond pads
+     - None. The pad ring puts the bond pad pins on TopMetal2, above the
+       router's top layer of TopMetal1, and the bond wires land there.
+   * - LVS at the pad edges
+     - 41 to 225 faults a pad type (layout of 0948127), where wires to the
+       pads' c2p and p2c pins touch the pads' inner Metal2
+     - The connection of each signal pad to the core is not yet verified.
+       The board cannot allow for it, and the layout cannot be signed off
+       until LVS is clean.
+   * - DRC
+     - the run on 0948127 had not finished its front-end, density and extra
+       decks, and its back-end deck marked 78 M2Fil.c spacings in the Metal2
+       fill and the Pad.fR markers of the kit's bond pads
+     - None on the board. The fill, and perhaps the bond pads, can still
+       change, so the bond plan should take the bond pad centres from the pad
+       list of the released layout.
+   * - ``pb_pa`` in the Liberty models
+     - no check, because its capture clock returns through the
+       ``pb_clk_out`` pad and a model can relate a check only to a clock pin
+     - A board timing run with the models does not check ``pb_pa``, so it
+       must be checked by hand against its budget in Timing at the pins.
+       With the fed-back clock kept, a model passed ``pb_pa`` hold at zero
+       input delay where the flat layout misses it by 4.8 ns (run record
+       Hand-off views of 35736a2, section Timing models).
