@@ -30,6 +30,12 @@ proc ::scan_sinks {net} {
             set inst [$iterm getInst]
             if {!$inverted && ([[$iterm getMTerm] getName] eq "SCD" || [string match *u_scan_out_mux* [$inst getName]])} {
                 lappend found $iterm
+            } elseif {[string match sg13g2_dllrq_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+                # The lockup latch ahead of the packet bus chain stays where it is
+                set out [$inst findITerm Q]
+                if {[$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet] $inverted
+                }
             } elseif {[reorder_repeater $inst]} {
                 set out [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
                 if {[$out getNet] ne "NULL"} {
