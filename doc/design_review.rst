@@ -203,3 +203,54 @@ named as in the plan.
        acknowledged last append.
      - bench assertion on every push, ``+test=review`` with the link table
        kept busy
+
+Findings of the layout closure
+------------------------------
+
+These rows come from sign-off runs of the routed chip. Each changed the
+design or its constraints, and the last column names the check that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The cell bus, packet bus and SPI clocks were timed against each other
+       as if synchronous, so ``cb_data[6]`` into the scan input of the pb_pa
+       capture flop missed hold by 3.30 ns in function.
+     - serious
+     - Every pair of bus clocks with paths has a bound of one bus period
+       (``set_max_delay -ignore_clock_latency``) and no hold relation, in
+       both modes.
+     - sign-off constrained, exceptions and slack (``runs/10_closure_timing.rst``)
+   * - C2
+     - The pb_pa capture flop is clocked after the ``pb_clk_out`` pad's round
+       trip, so in shift no chain position gave it hold (-4.30 ns).
+     - blocking
+     - A lockup latch, open while pb_clk is low, sits between chain 6's scan
+       input and the flop.
+     - floorplan check (misses a chain without it), scan flush, sign-off
+       hold in shift
+   * - C3
+     - Shift mode lets scan and cell bus inputs change at the clock edge,
+       while the registers see it 1.4 to 3.4 ns later. The flow repaired
+       hold in function only.
+     - blocking
+     - A flow stage after the clock tree repairs hold with the shift
+       constraints alone and holds its delay cells. The cell bus pins into
+       core_clk registers, which are only scan inputs, are bounded by two
+       core periods.
+     - sign-off hold in shift, setup in function
+   * - C4
+     - The layout tool's timer gives the fed-back clock no latency, so the
+       flow repaired pb_pa against a view 5 ns from sign-off's.
+     - serious
+     - During layout the fed-back clock starts at the pad's core-side pin,
+       and pb_pa is timed to it with the same budget.
+     - correlation table in ``runs/10_closure_timing.rst``

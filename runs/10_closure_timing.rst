@@ -56,16 +56,31 @@ Shift-mode hold on the scan and cell bus inputs
 -----------------------------------------------
 
 The shift budget allows 0 ns of minimum input delay, and the registers see
-the edge 1.4 to 3.4 ns after the pin. The flow repaired hold in function
+the edge 1.0 to 3.8 ns after the pin. The flow repaired hold in function
 only. ``flow/shift_hold.tcl`` now runs after the clock tree in a session of
-its own that reads only the shift constraints, repairs hold and holds the
-new cells (dont-touch). The first version did not hold them, and the
-global-route repair in function rebuffered the nets and took them out again
-(run t1 below). The second left 0.02 to 0.07 ns at three endpoints, since it
-works on placement estimates, so it now aims at 0.25 ns. Its delay cells
-then pushed ``cb_data[2]`` into chain 2's head past the one-period bound of
-the cell bus into core_clk. Those pins reach core_clk registers only as scan
-inputs, so that bound is two core periods now.
+its own that reads only the shift constraints, and it holds (dont-touch) the
+cells that it adds. It took five runs to settle:
+
+1. With the function-mode margin (0.1 ns) for every end, the global-route
+   repair in function rebuffered the scan input nets and took the new cells
+   out again (shift hold -3.01 ns at sign-off, ``cb_data[2]`` into chain 2).
+2. Held, the cells stayed, and three ends missed by up to 0.07 ns, since the
+   repair works on placement estimates. Their delay also pushed
+   ``cb_data[2]`` into chain 2's head past the one-period bound of the cell
+   bus into core_clk. Those pins reach core_clk registers only as scan
+   inputs, so that bound is two core periods now.
+3. A margin of 0.25 ns for every end padded each scan path that the
+   function-mode repair had left at 0.1 ns: 6,027 cells. That run was not
+   routed further.
+4. Aiming only the missing ends left two ends that met hold narrowly on
+   placement estimates (the lockup latch's input and ``cb_data[1]`` into its
+   capture register), and both missed by 0.05 ns after routing.
+5. Hold between registers is the same in shift as in the function-mode
+   repair, which leaves scan_en free, so the shift session now takes it out
+   (``set_false_path -hold -from [all_registers]``) and repairs the port
+   paths alone. At 0.5 ns, routing still took 0.56 ns from the head of chain
+   4 (``cb_data[4]`` into ``capture1[29]``, -0.04 ns). At 1.0 ns every end
+   meets hold, with 150 cells added.
 
 Flow timing against sign-off
 ----------------------------
@@ -86,17 +101,40 @@ pad's input side and 0.2 ns of margin at the minimum.
 Runs
 ----
 
-========================= ========== ========== ========== ==========
-worst slack (ns)          35736a2    16f0d18    405a13a    8ab81ea
-========================= ========== ========== ========== ==========
-setup, func, slow         +0.211     +0.194     -0.316     
-hold, func, fast          -1.11      -0.042     met        
-hold, func, slow          -3.30      +0.068     met        
-hold, shift, slow         -4.30      -3.015     met        
-hold, shift, fast                    -1.307     -0.067     
-shift hold endpoints      27         8 to 11    3          
-========================= ========== ========== ========== ==========
+The last column is the layout of 695f2ef, which also has the scan reorder
+by clock leaf and the tree's slew aim of ``runs/12_buffers.rst``.
+
+========================= ========== ========== ========== ========== ==========
+worst slack (ns)          35736a2    16f0d18    405a13a    78d9464    695f2ef
+========================= ========== ========== ========== ========== ==========
+setup, func, slow         +0.211     +0.194     -0.316     +0.199     +0.157
+hold, func, slow          -3.30      +0.068     +0.167                +0.201
+hold, func, fast          -1.11      -0.042     +0.045                +0.046
+hold, shift, slow         -4.30      -3.015     +0.007     -0.049     +0.278
+hold, shift, fast                    -1.307     -0.067     -0.119     +0.083
+shift hold endpoints      27         8 to 11    3          2 to 4     0
+========================= ========== ========== ========== ========== ==========
 
 The run of 16f0d18 also failed crossings on the latch's unlisted path. The
 pad load of ``spi_miso`` and ``pb_clk_out`` (10.35 and 10.39 pF) failed
-electrical in every run and is left as it stands.
+electrical in every run and is left as it stands (``runs/11_pad_load.rst``).
+The run of 78d9464 met function hold, whose figures were not kept.
+
+Correlation on the layout of 695f2ef, the flow's timer (``make
+flow-timing``, the flow's extraction, one corner a session) against the
+sign-off run:
+
+============== ============== ============== ============== ==============
+mode, corner   setup, flow    setup, sign-off hold, flow     hold, sign-off
+============== ============== ============== ============== ==============
+func, slow     -0.493         +0.157         +0.172         +0.201
+func, fast     +2.428         +2.556         +0.079         +0.046
+shift, slow    +6.575         +6.594         +0.274         +0.278
+shift, fast    +8.321         +8.364         +0.084         +0.083
+============== ============== ============== ============== ==============
+
+Only function setup at the slow corner differs by more than 0.13 ns. Its
+worst path in the flow is ``cb_clav``, whose pad sees 11.62 pF there: the
+flow's extraction puts 1.62 pF on the net between the pad and its bond pad,
+which sign-off's extraction leaves at the 10 pF board load. The flow is
+pessimistic there, and its repair leaves the clock tree alone (RSZ-9942).
