@@ -1,8 +1,11 @@
-# Stations, layers, routed length and slow-corner setup slack of the long buses
+# Stations, layers, routed length, setup and hold of the long buses
 #
-# openroad -exit -no_init -threads 4 scripts/bus_plan.tcl, with DEF, SPEF and
-# OUT (a folder for the tables) in the environment. Exits 1 when a bus leg has
-# no nets, no routing or no timed path.
+# openroad -exit -no_init -threads 3 scripts/bus_plan.tcl, with DEF, CORNER
+# (slow, typ or fast), SPEF and OUT in the environment. SIGNOFF_TIMING (a
+# sign-off report folder of the mode and corner) and FLOW_TIMING (the flow's
+# timing log of the corner) add their slacks beside the script's own. Exits 1
+# on a leg with no nets, routing or timed path, and on an input that does not
+# fit the corner or cannot be read.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,20 +20,125 @@ proc miss {text} {
     incr failures
 }
 
-# Views of the slow corner
+# Views of the corner
+# One corner a session, because with several loaded the latency of the
+# fed-back pb_clk_fb mixes them. The pads take the views at the core's own
+# supply, not the 1.35 V and 1.65 V ones that the platform also ships.
+set corner_views {
+    slow {slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set corner $::env(CORNER)
+if {![dict exists $corner_views $corner]} {
+    puts "MISS unknown corner $corner"
+    exit 1
+}
+lassign [dict get $corner_views $corner] corner_name cells pads srams
+
+# The corners' extractions differ only in their capacitance unit, so a SPEF
+# of the wrong corner would pass unnoticed. Each must carry its corner in its
+# name, as the sign-off and hand-off extractions do.
+if {[string first $corner_name [file tail $::env(SPEF)]] < 0} {
+    puts "MISS [file tail $::env(SPEF)] is not the $corner_name extraction"
+    exit 1
+}
+
+# Slack of the same leg in other timers' reports
+# The sign-off reports give five paths a group, and the flow's log three end
+# pins a group without their start, so most legs have no figure there.
+proc signoff_paths {file} {
+    set paths {}
+    set channel [open $file]
+    set start ""
+    set end ""
+    foreach line [split [read $channel] \n] {
+        regexp {^Startpoint: (\S+)} $line -> start
+        regexp {^Endpoint: (\S+)} $line -> end
+        if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+            lappend paths [list $start $end $slack]
+        }
+    }
+    close $channel
+    return $paths
+}
+
+proc flow_paths {file side} {
+    set paths {}
+    set channel [open $file]
+    set group ""
+    foreach line [split [read $channel] \n] {
+        regexp {^(max|min)_delay/\S+ group} $line -> group
+        if {$group eq $side && [regexp {^(\S+) .*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> end slack]} {
+            lappend paths [list $end $slack]
+        }
+    }
+    close $channel
+    return $paths
+}
+
+proc listed_slack {paths starts ends} {
+    set worst -
+    foreach path $paths {
+        if {[llength $path] == 3} {
+            lassign $path start end slack
+            set found [expr {$start in $starts && $end in $ends}]
+        } else {
+            lassign $path end slack
+            set found [expr {$end in $ends}]
+        }
+        if {$found && ($worst eq "-" || $slack < $worst)} {
+            set worst [format %.2f $slack]
+        }
+    }
+    return $worst
+}
+
+# A report that is missing or lists no path stops the script before the
+# layout is read, rather than leaving its column empty.
+set reports {}
+if {[info exists ::env(SIGNOFF_TIMING)]} {
+    lappend reports signoff max $::env(SIGNOFF_TIMING)/setup.rpt signoff min $::env(SIGNOFF_TIMING)/hold.rpt
+}
+if {[info exists ::env(FLOW_TIMING)]} {
+    lappend reports flow max $::env(FLOW_TIMING) flow min $::env(FLOW_TIMING)
+}
+set other_paths [dict create]
+foreach {source side file} $reports {
+    if {![file readable $file]} {
+        puts "MISS cannot read $file"
+        exit 1
+    }
+    if {$source eq "signoff"} {
+        set paths [signoff_paths $file]
+    } else {
+        set paths [flow_paths $file $side]
+    }
+    if {![llength $paths]} {
+        puts "MISS no $side path in $file"
+        exit 1
+    }
+    dict set other_paths $source $side $paths
+}
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $platform/lib/$cells.lib
+read_liberty $platform/lib/$pads.lib
+read_liberty $project/views/bondpad_70x70.lib
 foreach size {1024x64 1024x32 1024x16} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$srams.lib
 }
 read_def $::env(DEF)
 
-# Constraints with the tree built, and extracted parasitics
+# Functional constraints with the tree built, and extracted parasitics
+# pb_clk_fb starts at the pb_clk_out pad's bond pin, and this timer follows
+# pb_clk out through the pad and back, so the layout's own clock file is not
+# read here.
+set ::clock_tree_built 1
 read_sdc $project/constraints/kwango_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
@@ -211,23 +319,25 @@ proc stations {cells} {
     return $rows
 }
 
-proc worst_path {from to} {
-    set ends [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -sort_by_slack]
+proc worst_path {side from to} {
+    set ends [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
-        return {}
+        return {- - -}
     }
     set end [lindex $ends 0]
-    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+    return [list [format %.2f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
         [get_full_name [get_property $end endpoint]]]
 }
 
-set bus_table [open $out/legs.tsv w]
-puts $bus_table [join {bus leg nets scan_shared repeaters logic mean_um longest_um longest_net layers_um over_macros_um crossing_x_um slack_ns startpoint endpoint} \t]
+set bus_table [open $out/legs_$corner.tsv w]
+puts $bus_table [join {bus leg nets scan_shared repeaters delay_cells logic mean_um longest_um longest_net layers_um over_macros_um crossing_x_um setup_ns setup_start setup_end hold_ns hold_start hold_end signoff_setup_ns signoff_hold_ns flow_setup_ns flow_hold_ns} \t]
 set station_table [open $out/stations.tsv w]
 puts $station_table [join {bus leg end station count x_um y_um x_min y_min x_max y_max} \t]
+set path_report $out/paths_$corner.rpt
+close [open $path_report w]
 
 proc measure {bus name sources sinks {from {}} {to {}}} {
-    global bus_table station_table
+    global bus_table station_table path_report other_paths
     lassign [leg_nets $sources $sinks] nets reached logic
     if {![llength $nets] || ![llength $reached]} {
         miss "$bus $name: no nets from [llength $sources] sources to [llength $sinks] sinks"
@@ -288,12 +398,15 @@ proc measure {bus name sources sinks {from {}} {to {}}} {
         }
     }
 
-    # Repeaters and other logic in the leg
+    # Repeaters, delay cells and other logic in the leg
     set repeaters 0
+    set delay_cells 0
     foreach cell $logic {
         set master [get_property $cell ref_name]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
             incr repeaters
+        } elseif {[string match sg13g2_dlygate* $master]} {
+            incr delay_cells
         }
     }
 
@@ -315,27 +428,52 @@ proc measure {bus name sources sinks {from {}} {to {}}} {
         }
     }
 
-    # Worst setup path from the start stations to the pins reached
+    # Worst setup and hold path from the start stations to the pins reached
     if {![llength $from]} {
         set from [dict keys $start_cells]
     }
+    set end_names [lmap object $to {get_full_name $object}]
+    set end_pins $end_names
     if {![llength $to]} {
         set to $reached
+        set end_names [lmap cell [dict keys $end_cells] {get_full_name $cell}]
+        set end_pins [lmap pin $reached {get_full_name $pin}]
     }
-    set worst [worst_path $from $to]
-    if {![llength $worst]} {
+    lassign [worst_path max $from $to] setup setup_start setup_end
+    lassign [worst_path min $from $to] hold hold_start hold_end
+    if {$setup eq "-"} {
         miss "$bus $name: no timed path"
-        set worst {- - -}
     }
-    lassign $worst slack startpoint endpoint
-    if {$slack ne "-"} {
-        set slack [format %.2f $slack]
+    foreach side {max min} {
+        set channel [open $path_report a]
+        puts $channel "\n$bus, $name, $side"
+        close $channel
+        report_checks -path_delay $side -from $from -to $to -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 >> $path_report
     }
-    puts $bus_table [join [list $bus $name [llength $nets] $scan_shared $repeaters [expr {[llength $logic] - $repeaters}] \
+
+    # The same leg in the sign-off reports and the flow's log
+    set start_names [lmap object $from {get_full_name $object}]
+    set listed {}
+    foreach source {signoff flow} {
+        foreach side {max min} {
+            if {![dict exists $other_paths $source $side]} {
+                lappend listed -
+            } elseif {$source eq "signoff"} {
+                lappend listed [listed_slack [dict get $other_paths $source $side] $start_names $end_names]
+            } else {
+                lappend listed [listed_slack [dict get $other_paths $source $side] {} $end_pins]
+            }
+        }
+    }
+
+    puts $bus_table [join [list $bus $name [llength $nets] $scan_shared $repeaters $delay_cells \
+        [expr {[llength $logic] - $repeaters - $delay_cells}] \
         [format %.0f [expr {$total / [llength $nets]}]] [format %.0f $longest] $longest_net \
-        [join $layer_text " "] [join $over_text " "] $crossing_text $slack $startpoint $endpoint] \t]
-    puts [format "%-10s %-28s %4d nets, mean %5.0f um, longest %5.0f um, slack %s ns (%s)" \
-        $bus $name [llength $nets] [expr {$total / [llength $nets]}] $longest $slack [join $layer_text " "]]
+        [join $layer_text " "] [join $over_text " "] $crossing_text \
+        $setup $setup_start $setup_end $hold $hold_start $hold_end {*}$listed] \t]
+    puts [format "%-10s %-28s %4d nets, mean %5.0f um, longest %5.0f um, setup %s ns, hold %s ns (%s)" \
+        $bus $name [llength $nets] [expr {$total / [llength $nets]}] $longest $setup $hold [join $layer_text " "]]
 }
 
 proc outputs {cells} {
