@@ -7,10 +7,10 @@ payload banks return their reads to the egress serializer, the context loop
 reads and writes its two banks in the north channel beside the link and
 mapping tables, and the two pad buses join the west and east pads to their
 registers. This document gives, for each bus, where its registers are placed,
-which layers it is routed on, how long it is and how much setup margin it
-keeps. The figures come from the routed layout of commit ``0948127``, built
-by ``make gds`` (its final DEF with the extracted SPEF of the same run), and
-``scripts/bus_plan.tcl`` produces all of them.
+which layers it is routed on, how long it is, how much setup margin it keeps
+at the slow corner and how much hold at the fast one. Every figure comes from
+``scripts/bus_plan.tcl`` on the routed layout of commit ``695f2ef`` (its final
+DEF, with the sign-off run's extraction of the same layout).
 
 Method
 ------
@@ -21,11 +21,37 @@ stations. The script finds them from the netlist by name patterns on the unit
 instances, as the backward cone of the end pins cut by the forward cone of the
 start pins. A cone passes through repeaters and logic but ends at flip-flops,
 clock gates, macros, pads and tie cells. The wire length of a leg is summed by
-layer over the routed segments of its nets in the DEF, without vias. The slack
-is the worst setup slack of a path from the leg's start stations to its end
-stations at the slow corner (standard cells at 1.08 V and 125 C, pads at
-1.08 V and 3.0 V, SRAMs at 1.08 V and 125 C), with the functional constraints,
-propagated clocks and the run's parasitics.
+layer over the routed segments of its nets in the DEF, without vias.
+
+The slack is the worst slack of a path from the leg's start stations to its
+end stations, with the functional constraints, propagated clocks and the
+parasitics of the sign-off extraction for the corner. The script loads one
+corner a session, because with both loaded the latency of the fed-back clock
+``pb_clk_fb`` would mix them. That clock is defined on the bond pin of the
+``pb_clk_out`` pad, and OpenROAD follows ``pb_clk`` out through the pad and
+back in, so the layout's own clock file is not needed. Setup is taken at the
+slow corner (standard cells and SRAMs at 1.08 V and 125 C, pads at 1.08 V and
+3.0 V) and hold at the fast corner (1.32 V and -40 C, the SRAMs at -55 C,
+pads at 1.32 V and 3.6 V). The pads always take the views at the core's own
+supply. The tables come from two sessions:
+
+.. code-block:: sh
+
+   for corner in slow_1p08V_125C fast_1p32V_m40C; do
+       CORNER=${corner%%_*} DEF=build/kwango/final.def \
+       SPEF=build/signoff/kwango/parasitics/$corner.spef \
+       SIGNOFF_TIMING=build/signoff/kwango/timing/func/$corner \
+       FLOW_TIMING=build/reports/flow_timing_func_${corner%%_*}.log \
+       OUT=build/bus_plan openroad -exit -no_init -threads 3 scripts/bus_plan.tcl
+   done
+
+The script writes ``legs_CORNER.tsv``, ``stations.tsv`` and the worst setup
+and hold path of each leg (``paths_CORNER.rpt``) into ``OUT``.
+``SIGNOFF_TIMING`` and ``FLOW_TIMING`` are optional. With them the script
+also looks up each leg in the sign-off run's setup and hold reports and in
+the flow's timing log (``make flow-timing``) and gives their slack beside its
+own. The script stops with an error on a SPEF whose name does not carry the
+corner, because the three extractions differ only in their capacitance unit.
 
 Coordinates are die coordinates in um. A group of instances is given by its
 centre and, where it is spread out, by its extent. The core's lower left corner
@@ -53,108 +79,114 @@ All instances below ``u_core`` are named without that prefix. A slice is
      - placed at (um)
    * - word broadcast
      - word register ``u_parse.word_data[15:0]``
-     - (774, 1,743), x 736 to 838, y 1,625 to 1,898
+     - (1,030, 1,752), x 950 to 1,104, y 877 to 1,901
    * -
      - ``u_parse.word_index[4:0]`` and ``u_parse.word_valid``
-     - (1,328, 1,695) and (1,325, 2,262)
+     - (1,100, 1,801) and (1,163, 2,187)
    * -
      - slices of banks 0 and 1, south channel
-     - (958, 753) and (1,752, 753)
+     - (962, 752) and (1,748, 752)
    * -
      - slices of banks 2 and 3, south channel
-     - (963, 864) and (1,751, 873), one flop of bank 3 at y 1,625
+     - (976, 876) and (1,750, 862), bank 2 reaching up to y 1,622
    * -
      - slices of banks 4 and 5, middle band
-     - (969, 1,625) and (1,751, 1,625)
+     - (972, 1,624) and (1,749, 1,625)
    * - read return
      - capture registers ``u_payload.g_bank[b].capture_word[63:0]``
-     - banks 0 and 1 at y 736, banks 2 and 3 at y 878, banks 4 and 5 at
-       y 1,610, each at x 967 (even) or 1,759 (odd)
+     - banks 0 and 1 at y 737 and 738, banks 2 and 3 at y 877, banks 4 and 5
+       at y 1,610 and 1,612, each at x 978 to 985 (even) or 1,741 to 1,749
+       (odd)
    * -
      - return select ``u_payload.return_select[5:0]``
-     - x 1,330 to 1,417, y 748 to 1,629
+     - x 1,337 to 1,442, y 756 to 1,641
    * -
      - return station ``u_payload.prd_data[63:0]``, south channel
-     - (1,441, 834), x 1,342 to 1,548
+     - (1,459, 834), x 1,343 to 1,572
    * -
      - serializer ``u_egress.rest_data[47:0]`` and ``u_egress.out_word[15:0]``
-     - (1,456, 799) and (1,531, 1,654)
+     - (1,479, 807) and (1,614, 1,666)
    * - payload bank inputs
      - bank input registers ``u_payload.bank_addr[b][9:0]``,
        ``bank_men[b]``, ``bank_wen[b]``
-     - at each bank's pin edge, for example ``bank_addr[0]`` at (958, 758)
-       and ``bank_addr[5]`` at (1,782, 1,625), but ``bank_men[3]`` at
-       (1,725, 1,618)
+     - ``bank_addr`` at each bank's pin edge, for example ``bank_addr[0]`` at
+       (965, 761) and ``bank_addr[5]`` at (1,759, 1,622), ``bank_men`` and
+       ``bank_wen`` spread over x 933 to 1,774, y 737 to 1,648
    * -
      - read strobes ``u_payload.bank_ren[5:0]``
-     - x 1,382 to 1,527, y 1,633 to 2,234
+     - x 1,326 to 1,523, y 782 to 1,644
    * -
      - read issue ``u_egress.read_block[9:0]``, ``read_bank[2:0]``,
-       ``bytes_left``, ``frame_valid``, ``credit_ok``, ``slot_wait``
-     - ``read_block`` at (1,310, 2,375), ``read_bank`` at (1,434, 1,665),
-       the rest at x 1,515 to 1,816, y 2,200 to 2,359
+       ``bytes_left``, ``frame_valid``, ``credit_ok``, ``slot_wait`` and
+       the rest of the egress state
+     - ``read_block`` at (1,362, 2,407), ``read_bank`` at (1,410, 1,649),
+       ``bytes_left`` at (1,446, 1,680), the rest at x 1,384 to 1,699,
+       y 1,652 to 1,720
    * -
      - write address ``u_buffer.free_head[9:0]`` and the cell checks
        ``u_reassembly.cell_state``, ``cell_oversize``, ``cell_perr``
-     - ``free_head`` at (1,317, 2,435), checks at y 1,722 (``cell_perr``)
-       to 2,648
+     - ``free_head`` at (1,290, 2,424), checks at y 2,270 (``cell_perr``)
+       to 2,627
    * - context loop
      - capture registers ``u_reassembly.capture0[63:0]``, ``capture1[63:0]``
-     - (965, 2,763) and (1,761, 2,764)
+     - (979, 2,762) and (1,744, 2,762)
    * -
      - forwarding and checks ``u_reassembly.cell_*``, ``residue[31:0]``,
        ``rfree_*``
-     - x 1,250 to 1,530, y 2,400 to 2,760, ``residue`` at (1,353, 2,699)
+     - x 1,231 to 1,449, y 2,465 to 2,748, ``residue`` at (1,307, 2,708)
    * -
      - pending register ``u_reassembly.pending_context[63:0]``,
        ``pending_conn[10:0]``
-     - (1,400, 2,642) and (1,201, 2,701)
+     - (1,370, 2,661) and (1,132, 2,692)
    * - link table
      - input registers ``u_buffer.link_address[9:0]``, ``link_wdata[15:0]``,
        ``link_enable``, ``link_write``, ``link_read``
-     - x 1,137 to 1,313, y 2,499 to 2,642, with ``u_link`` at x 1,000 to
+     - x 1,103 to 1,299, y 2,578 to 2,650, with ``u_link`` at x 1,000 to
        1,237
    * -
      - capture ``u_buffer.link_data[9:0]``
-     - (1,085, 2,624)
+     - (1,107, 2,603), x 1,034 to 1,264, y 2,408 to 2,631
    * -
      - users ``u_egress.next_block``, ``u_buffer.follow_block``,
        ``u_regs.table_data_lo``
-     - (1,315, 2,355), (1,319, 2,420) and (1,391, 2,612)
+     - (1,330, 2,400), (1,275, 2,410) and (1,374, 2,629)
    * -
-     - walk and free requests ``u_egress.read_block``, ``walk_req``,
-       ``free_head``, ``free_valid``
-     - x 1,278 to 1,534, y 2,336 to 2,412
+     - walk and free requests ``u_egress.read_block``, ``free_head``,
+       ``walk_req``, ``free_valid``, ``free_returned``
+     - ``read_block`` and ``free_head`` at (1,362, 2,407) and
+       (1,378, 2,441), the three requests at x 1,384 to 1,448, y 1,701 to
+       1,727
    * - mapping table
      - capture ``u_regs.map_capture`` (26 flops)
-     - (796, 2,629), with ``u_map`` at x 563 to 980
+     - (808, 2,631), with ``u_map`` at x 563 to 980
    * -
      - entry registers ``u_reassembly.cell_dlci[9:0]``, ``cell_enable``,
        ``cell_de_mode``
-     - (919, 2,649)
+     - (942, 2,647), (953, 2,640) and (919, 2,652)
    * -
      - table access ``u_regs.table_index``, ``table_data_lo``,
        ``table_write``, ``map_init_address``
-     - x 1,099 to 1,504, y 2,567 to 2,657
+     - x 967 to 1,478, y 2,582 to 2,657
    * - pad buses
      - cell bus pads ``u_pad_cb_data_0`` to ``_15``, ``u_pad_cb_soc``,
        ``u_pad_cb_enb_n``, ``u_pad_cb_prty``
-     - x 230, y 656 to 2,912
+     - x 230, y 616 to 2,952
    * -
      - cell bus input registers ``u_ingress.data_q[15:0]``, ``soc_q``,
        ``valid_q``, ``prty_q``
-     - x 389 to 885, y 1,510 to 2,134
+     - ``data_q`` at (781, 1,939), x 642 to 1,006, y 1,690 to 2,075, the
+       other three at about (670, 2,090)
    * -
      - ``u_ingress.cb_clav`` and ``u_pad_cb_clav``
-     - (526, 977) and (230, 374)
+     - (389, 391) and (230, 374)
    * -
      - packet bus registers ``u_pkt_egress.pb_data[15:0]``, ``pb_enb_n``,
        ``pb_sop``, ``pb_eop``, ``pb_mod``, and their pads
-     - registers at x 2,316 to 2,327, y 803 to 2,875, pads at x 2,486,
-       y 452 to 2,946
+     - registers at x 2,305 to 2,335, y 457 to 2,937, pads at x 2,486,
+       y 412 to 2,986
    * -
      - ``u_pad_pb_pa`` and ``u_pkt_egress.pa_fed_back``
-     - (2,486, 366) and (2,325, 939)
+     - (2,486, 366) and (2,295, 849)
 
 The macros at the ends of the legs are ``u_payload.u_bank0.u_macro`` to
 ``u_bank5.u_macro``, ``u_reassembly.u_ctx0.u_macro`` and ``u_ctx1.u_macro``,
@@ -171,286 +203,402 @@ counted as nets of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 7 27 12 10
+   :widths: 13 27 6 25 11 9 9
 
    * - bus
      - leg
      - nets
      - wire (mm)
      - net length, mean / longest (um)
-     - slack (ns)
+     - setup, slow (ns)
+     - hold, fast (ns)
    * - word broadcast
      - word register to the six slices
-     - 104
-     - M2 1.9, M3 18.2, M4 19.0, M5 27.1, TM1 12.4
-     - 756 / 1,910
-     - +4.57
+     - 118
+     - M2 2.5, M3 21.2, M4 19.0, M5 25.3, TM1 15.7
+     - 709 / 1,459
+     - +3.91
+     - +0.19
    * -
      - index and valid to the slice clock gates
-     - 74
-     - M2 1.6, M3 4.4, M4 4.1, M5 6.1, TM1 11.0
-     - 368 / 1,387
-     - +5.05
+     - 73
+     - M2 1.2, M3 3.8, M4 4.8, M5 6.0, TM1 11.1
+     - 369 / 1,361
+     - +4.93
+     - +0.38
    * - read return
      - bank outputs to capture registers
-     - 384
-     - M2 7.3, M3 2.4, M4 0.2
-     - 26 / 58
-     - +2.05
+     - 386
+     - M2 7.1, M3 6.6, M4 0.8, M5 1.0
+     - 40 / 232
+     - +1.90
+     - +2.12
    * -
      - capture registers to return station
-     - 772
-     - M2 15.8, M3 64.4, M4 35.3, M5 127.0, TM1 22.0
-     - 343 / 1,566
-     - +5.37
+     - 781
+     - M2 21.2, M3 66.9, M4 32.7, M5 98.4, TM1 21.6
+     - 308 / 1,609
+     - +4.95
+     - +0.20
    * -
      - bank 0 capture to return station
-     - 193
-     - M2 2.4, M3 10.2, M4 7.6, M5 25.1
-     - 235 / 1,276
-     - +6.46
+     - 192
+     - M2 2.6, M3 13.3, M4 6.8, M5 18.2
+     - 213 / 907
+     - +6.56
+     - +0.25
    * -
      - bank 1 capture to return station
      - 192
-     - M2 2.4, M3 10.3, M4 7.0, M5 18.7
-     - 200 / 737
-     - +6.75
+     - M2 2.5, M3 9.3, M4 7.3, M5 12.9
+     - 166 / 1,609
+     - +6.93
+     - +0.24
    * -
      - bank 2 capture to return station
      - 192
-     - M2 2.3, M3 11.7, M4 1.9, M5 22.7
-     - 201 / 949
-     - +6.82
+     - M2 2.2, M3 12.7, M4 1.7, M5 18.4
+     - 182 / 828
+     - +6.74
+     - +0.24
    * -
      - bank 3 capture to return station
      - 192
-     - M2 2.4, M3 9.9, M4 1.4, M5 15.3
-     - 151 / 686
-     - +7.10
+     - M2 2.2, M3 8.7, M4 1.6, M5 12.5, TM1 0.7
+     - 134 / 836
+     - +6.86
+     - +0.21
    * -
      - bank 4 capture to return station
      - 256
-     - M2 10.4, M3 13.8, M4 23.0, M5 30.7, TM1 21.2
-     - 387 / 1,566
-     - +5.41
+     - M2 15.2, M3 16.1, M4 18.9, M5 24.7, TM1 20.2
+     - 372 / 1,496
+     - +5.57
+     - +0.41
    * -
      - bank 5 capture to return station
-     - 257
-     - M2 10.4, M3 13.1, M4 22.6, M5 22.7, TM1 22.0
-     - 353 / 1,566
-     - +5.77
+     - 256
+     - M2 15.2, M3 11.8, M4 20.0, M5 19.3, TM1 20.7
+     - 340 / 1,593
+     - +5.73
+     - +0.41
    * -
      - return station to serializer
-     - 201
-     - M2 2.0, M3 2.8, M4 4.6, M5 3.4, TM1 8.1
-     - 104 / 1,302
-     - +6.71
+     - 200
+     - M2 1.7, M3 3.9, M4 3.7, M5 4.7, TM1 9.2
+     - 116 / 1,463
+     - +6.07
+     - +0.19
    * - payload bank inputs
      - staging slices to ``A_DIN``
-     - 883
-     - M2 13.0, M3 11.5, M4 3.1, M5 3.3, TM1 7.9
-     - 44 / 1,076
-     - +7.25
+     - 789
+     - M2 11.5, M3 12.2, M4 4.5, M5 4.6
+     - 42 / 1,152
+     - +7.66
+     - +0.05
    * -
      - bank input registers to the macros
-     - 99
-     - M2 3.4, M3 3.1, M4 2.5, M5 2.1, TM1 2.2
-     - 134 / 1,375
-     - +6.43
+     - 94
+     - M2 2.1, M3 3.0, M4 1.6, M5 1.2, TM1 0.7
+     - 91 / 958
+     - +6.02
+     - +0.11
    * -
      - egress reader to bank input registers (read)
-     - 247
-     - M2 2.7, M3 4.5, M4 13.8, M5 9.6, TM1 18.7
-     - 199 / 2,878
-     - +3.99
+     - 248
+     - M2 4.8, M3 5.2, M4 13.8, M5 11.2, TM1 14.5
+     - 199 / 3,031
+     - +2.97
+     - +0.30
    * -
      - allocator and checks to bank input registers (write)
      - 239
-     - M2 2.5, M3 4.7, M4 15.4, M5 11.7, TM1 19.4
-     - 225 / 2,878
-     - +4.13
+     - M2 5.2, M3 5.6, M4 16.4, M5 12.2, TM1 15.5
+     - 230 / 3,031
+     - +3.26
+     - +0.64
    * - context loop
      - context banks to capture registers
-     - 128
-     - M2 2.5, M3 0.7
-     - 25 / 52
-     - +1.70
+     - 130
+     - M2 2.4, M3 1.7, M4 0.2, M5 0.8
+     - 39 / 307
+     - +1.43
+     - +2.32
    * -
      - capture to forwarding mux, CRC and checks
      - 800
-     - M2 7.2, M3 24.4, M4 12.4, M5 41.1, TM1 0.4
-     - 107 / 912
-     - +2.63
+     - M2 7.2, M3 26.4, M4 14.1, M5 36.8, TM1 0.1
+     - 106 / 1,401
+     - +1.84
+     - +0.41
    * -
      - word register to context bank inputs
-     - 454
-     - M2 5.6, M3 25.0, M4 24.5, M5 55.3, TM1 2.9
-     - 249 / 1,484
-     - +3.18
+     - 477
+     - M2 5.1, M3 28.2, M4 15.4, M5 40.4, TM1 5.8
+     - 199 / 1,308
+     - +3.03
+     - +0.41
    * -
      - pending register to context bank inputs
-     - 444
-     - M2 5.3, M3 23.1, M4 11.0, M5 44.8, TM1 0.2
-     - 190 / 1,049
-     - +4.93
+     - 469
+     - M2 5.9, M3 29.3, M4 10.5, M5 38.8, TM1 0.3
+     - 181 / 947
+     - +4.82
+     - +0.10
    * - link table
      - input registers to ``u_link``
-     - 71
-     - M2 0.9, M3 2.1, M4 0.9, M5 2.3, TM1 0.1
-     - 90 / 294
-     - +7.43
+     - 64
+     - M2 1.0, M3 2.0, M4 0.3, M5 0.8
+     - 65 / 288
+     - +7.15
+     - +0.09
    * -
      - ``u_link`` to capture register
-     - 10
-     - M2 0.2, M3 0.1
-     - 34 / 55
-     - +1.69
+     - 11
+     - M2 0.3, M3 0.2, M4 0.2, M5 0.1
+     - 69 / 401
+     - +1.48
+     - +2.22
    * -
      - capture to egress reader, allocator and registers
-     - 69
-     - M2 0.3, M3 1.8, M4 2.8, M5 2.0
-     - 99 / 946
-     - +6.97
+     - 70
+     - M2 0.6, M3 1.8, M4 1.8, M5 1.8, TM1 1.0
+     - 100 / 1,315
+     - +6.87
+     - +0.32
    * -
      - egress reader to link input registers
-     - 157
-     - M2 1.8, M3 3.1, M4 4.0, M5 0.2
-     - 58 / 282
-     - +4.97
+     - 151
+     - M2 1.8, M3 2.9, M4 6.4, M5 2.4
+     - 90 / 955
+     - +4.13
+     - +0.33
    * - mapping table
      - word register to ``u_map``
-     - 92
-     - M2 1.7, M3 7.3, M4 13.4, M5 13.3, TM1 2.6
-     - 416 / 1,484
-     - +4.49
+     - 100
+     - M2 1.1, M3 3.7, M4 7.0, M5 4.8, TM1 4.9
+     - 215 / 1,133
+     - +4.80
+     - +0.31
    * -
      - ``u_map`` to capture register
-     - 26
-     - M2 0.8, M3 0.2
-     - 36 / 46
-     - +1.58
+     - 28
+     - M2 0.7, M3 0.6, M4 0.2, M5 0.1
+     - 53 / 151
+     - +1.31
+     - +2.40
    * -
      - capture to reassembly
      - 65
-     - M2 0.5, M3 2.8, M4 0.4, M5 1.6
-     - 80 / 384
-     - +7.57
+     - M2 0.4, M3 2.1, M4 0.2, M5 1.2
+     - 62 / 259
+     - +7.33
+     - +0.25
    * -
      - register file to ``u_map``
-     - 180
-     - M2 2.2, M3 12.0, M4 3.6, M5 13.1
-     - 171 / 938
-     - +5.33
+     - 194
+     - M2 2.2, M3 10.1, M4 3.3, M5 14.7
+     - 156 / 930
+     - +5.93
+     - +0.08
    * - pad buses
      - cell bus pads to input registers
-     - 62
-     - M2 0.2, M3 0.8, M4 8.8, M5 7.4, TM1 1.2
-     - 296 / 1,593
-     - +4.46
+     - 184
+     - M2 0.8, M3 1.3, M4 9.3, M5 10.8, TM1 2.0
+     - 131 / 2,094
+     - -0.07
+     - +1.87
    * -
      - ``cb_clav`` register to pad
      - 3
-     - M4 0.6, M5 0.2
-     - 275 / 814
-     - -0.60
+     - M5 0.1
+     - 29 / 78
+     - -0.32
+     - +1.60
    * -
      - packet bus registers to pads
-     - 129
-     - M2 1.3, M3 1.7, M4 3.4
-     - 49 / 1,405
-     - +1.26
+     - 141
+     - M2 1.0, M3 1.8, M4 2.7
+     - 39 / 1,480
+     - +1.46
+     - +0.30
    * -
      - ``pb_pa`` pad to capture register
-     - 1
-     - M4 0.6, M5 0.1
-     - 639 / 639
-     - +3.62
+     - 9
+     - M3 0.1, M4 0.5
+     - 72 / 262
+     - +0.74
+     - +0.81
 
-Only the ``cb_clav`` output misses, and no other leg has less than 1.2 ns.
+Two pad paths miss setup at the slow corner, ``cb_clav`` by 0.32 ns and the
+cell bus inputs by 0.07 ns. Every core leg keeps at least 1.31 ns of setup and
+0.05 ns of hold. Below, setup is always at the slow corner and hold at the
+fast one.
 
-Word broadcast. The word register is placed in the middle band above the west
-half of bank 4, near the cell FIFO and the mapping table, and not at the
-centre of the band. Its bits are repeated along the pin edges of banks 4 and 5
-and cross rows 3 and 2 on TopMetal1 to the south channel. Of the 12.4 mm on
-TopMetal1, 11.4 mm lie over the macros, at x 756 to 2,026 rather than at one
-crossing. The worst path, ``word_data[1]`` to bank 1's slice, runs through
-four ``sg13g2_buf_1`` repeaters with slews of 0.8 ns and keeps 4.57 ns. The
-``word_valid`` register sits 570 um north of the index, at the north edge of
-the middle band, and the load enables of the slices still keep 5.05 ns.
+Word broadcast. The word register is placed in the middle band above bank 4,
+east of its centre, with its extent reaching down to the south channel (y
+877). Its bits pass 117 repeaters and cross rows 3 and 2 on TopMetal1 to the
+south channel. Of the 15.7 mm on TopMetal1, 14.1 mm lie over the macros, in
+vertical runs from x 749 to 1,997 rather than at one crossing. The worst path,
+``word_data[13]`` to a slice of bank 3, keeps 3.91 ns. ``word_valid`` sits 386
+um north of the index, and the load enables of the slice clock gates keep 4.93
+ns.
 
-Read return. Every capture register is within 60 um of its bank's pins, and
-the reads keep 2.05 ns with each macro clocked ahead of its captures. The
-return station is placed in the south channel between the four lower banks,
-not in the east strip where the plan has it (section Where the units sit).
-Banks 0 to 3 reach it along the channel on Metal3 and Metal5, and banks 4 and
-5 cross rows 3 and 2 on TopMetal1 at x 1,201 to 1,696, which makes them the
-longest and the tightest (5.41 ns from bank 4). From the station the 48 low
-bits go to ``rest_data`` beside it, and the 16 high bits cross the rows once
-more to ``out_word`` in the middle band, with 6.71 ns.
+Read return. Every capture register is placed about 20 um from its bank's
+edge, and the reads keep 1.90 ns. The return station is placed in the south
+channel between the four lower banks. Banks 0 to 3 reach it along the channel
+on Metal3 and Metal5 with 6.56 to 6.93 ns. Banks 4 and 5 cross rows 3 and 2 on
+TopMetal1 (17.4 and 18.1 mm of it over the macros, at x 1,221 to 2,076), which
+makes them the longest, and they keep 5.57 and 5.73 ns. The worst path into
+the station starts at the return select, whose six registers are spread from
+the south channel to the middle band (``return_select[4]`` to
+``prd_data[54]``, 4.95 ns). From the station the 48 low bits go to
+``rest_data`` beside it, and the 16 high bits cross the rows once more to
+``out_word`` in the middle band, with 6.07 ns.
 
-Payload bank inputs. The slices drive ``A_DIN`` through about 500 repeaters,
-most of them hold buffers for the SRAMs' 1.05 ns input hold, and keep 7.25 ns.
-The bank input registers sit at their pin edges except ``bank_men[3]`` and the
-six ``bank_ren`` registers, which are in the middle band, so the read strobes
-of banks 0 to 3 cross the rows. They keep 6.43 ns. The egress reader issues
-its reads from the free part of the north inner row, east of ``u_link``, and
-the write address comes from the allocator's ``free_head`` beside it, so both
-travel about 1.6 mm south to the bank input registers and cross rows 3 and 2
-on TopMetal1. One net that both share reaches the address multiplexers of all
-six banks from an ``sg13g2_buf_16`` at (1,296, 1,716). At 2.88 mm (x 951 to
-1,751, y 758 to 1,718) it is the longest net of any bus. The read address
-keeps 3.99 ns and the write address 4.13 ns.
+Payload bank inputs. The slices drive ``A_DIN`` through 393 repeaters and 19
+delay cells and keep 7.66 ns of setup. This leg has the least hold of any leg,
+0.05 ns at the fast corner (``part[1]`` of bank 2's fourth quarter into
+``A_DIN[1]``). The address registers sit at their banks' pin edges, while the
+enables and read strobes are spread between the south channel and the middle
+band. They keep 6.02 ns. The egress reader issues its reads partly from the
+free part of the north inner row (``read_block``) and partly from the middle
+band, and the write address comes from the allocator's ``free_head`` beside
+``read_block``, so both cross rows 3 and 2 on TopMetal1 (14.5 and 15.5 mm) to
+the bank input registers. The two legs share one net of 3,031 um, the longest
+of any bus. The read address keeps 2.97 ns (``bytes_left[11]`` to
+``bank_addr[3][0]``) and the write address 3.26 ns (``cell_enable`` to
+``bank_addr[1][8]``).
 
-Context loop. The context reads are captured within 52 um of the pins and keep
-1.70 ns. The forwarding mux, the CRC step and the checks sit in the north
-channel and in the free part of the north inner row below it, up to 800 um
-east of ``capture0``, and are wired mostly on Metal3 and Metal5. The worst
-path (``capture0[1]`` to ``residue[5]``) keeps 2.63 ns, the least of any leg
-between registers. The read address climbs about 1 mm from the word register
-in the middle band to the pin edge of the context banks with 3.18 ns, and the
-write-back from the pending register keeps 4.93 ns.
+Context loop. The context reads are captured about 20 um below the banks'
+south edge and keep 1.43 ns. The forwarding mux, the CRC step and the checks
+sit in the north channel and in the free part of the north inner row, between
+the two capture registers, and are wired mostly on Metal3 and Metal5. The
+longest of these nets (``capture1[60]``) is 1,401 um. The worst path,
+``capture0[1]`` to ``residue[12]``, keeps 1.84 ns, the least of any leg
+between flip-flops. The address and data climb from the word register in the
+middle band to the context banks with 3.03 ns. The write-back from the pending
+register keeps 4.82 ns of setup and 0.10 ns of hold.
 
-Link table. The table's input registers, its capture and the egress reader's
-walk and free requests all sit within 400 um of ``u_link``, in the north
-channel and the north inner row, and every leg stays under 300 um but the
-fanout of the capture to the register file (946 um). The read keeps 1.69 ns,
-and the requests from the egress reader to the input registers keep 4.97 ns.
+Link table. The table's input registers and its capture sit around the north
+edge of ``u_link``, and the users of the capture east of it. The read keeps
+1.48 ns. The free and walk requests of the egress reader come from the middle
+band, about 900 um south, over nets of up to 955 um (``walk_req``), and reach
+the input registers with 4.13 ns. The input registers hold the table with 0.09
+ns at the fast corner.
 
-Mapping table. The read from ``u_map`` is the tightest path of the core at
-1.58 ns (``A_DOUT[29]`` to ``map_capture[29]``) with 46 um of wire, so its
-margin is set by the macro's clock-to-output and not by the route. The address
-from the word register climbs about 0.9 mm to the pin edge of ``u_map``, which
-faces north, and keeps 4.49 ns, and the captured entry reaches ``cell_dlci``
-within 400 um with 7.57 ns.
+Mapping table. The read from ``u_map`` keeps 1.31 ns (``A_DOUT[11]`` to
+``map_capture[11]``), the least setup of any core leg, with 53 um of wire on
+average, so its margin is set by the macro's clock-to-output and not by the
+route. The address from the word register climbs to ``u_map`` with 4.9 mm on
+TopMetal1 and keeps 4.80 ns. The captured entry reaches ``cell_dlci`` with
+7.33 ns, and the register file's writes keep 5.93 ns of setup and 0.08 ns of
+hold.
 
-Pad buses. The cell bus input registers are not beside their pads. They are
-placed near the cell FIFO at y 1,510 to 2,134, 0.2 to 1.8 mm from their pads
-(Manhattan, centre to centre), and the pad nets run up the west strip on
-Metal4 and Metal5. The inputs keep 4.46 ns all the same. The ``cb_clav``
-register sits at (526, 977), 600 um north of its pad, and the output misses by
-0.60 ns. The path is the clock to the register (0.21 ns), its clock-to-output
-(0.42 ns), two inverters that drive the 814 um wire (0.17 ns) and the pad
-(4.52 ns into 10 pF), against 4.72 ns. A register beside its pad would save
-only the inverters and most of the wire, so it would still miss by about
-0.4 ns. The packet bus registers sit 160 to 330 um from their pads, except
-``pb_enb_n`` and ``pb_sop`` at about 500 um north of theirs, and keep 1.26 ns.
-The worst of them (``pb_mod``) carries three hold delay cells of 2.2 ns in all
-at the slow corner. ``pb_pa`` reaches ``pa_fed_back``, 570 um north of its
-pad, with 3.62 ns.
+Pad paths
+---------
+
+The cell bus input registers are not beside their pads. They are placed in the
+middle band, 0.4 to 0.8 mm east of the pad column, and the pad nets are routed
+mostly on Metal4 and Metal5. The leg carries 135 delay cells. The worst path,
+``cb_data[3]`` to ``data_q[3]``, passes nine of them (5.76 ns at the slow
+corner) and misses setup by 0.07 ns. These cells stand on the pad net ahead of
+its branch to a scan chain's input, for the hold of the shift mode, and the
+functional path to ``data_q`` passes them as well. At the fast corner the
+inputs hold with 1.87 ns.
+
+The ``cb_clav`` register is placed beside its pad, 88 um of wire away, and is
+clocked from the ``cb_clk`` pad ahead of the cell bus tree. Its path is the
+clock pad (0.18 ns), the clock-to-output (0.41 ns), two inverters (0.14 ns)
+and the output pad into 10 pF (4.31 ns), 5.04 ns against 4.72 ns. It misses by
+0.32 ns. The pad alone takes 4.31 ns of the 4.72, so placement cannot close
+it.
+
+The packet bus registers sit about 160 um west of their pads. Their worst path
+(``pb_data[6]``) carries three delay cells and keeps 1.46 ns, and the bus
+holds with 0.30 ns at the fast corner (``pb_data[15]``). ``pb_pa`` reaches
+``pa_fed_back``, 480 um north and 190 um west of its pad, through four delay
+cells and keeps 0.74 ns of setup and 0.81 ns of hold. Its capture clock is
+``pb_clk`` after the ``pb_clk_out`` pad and back through that pad's input
+side.
+
+The sign-off run and the flow's timer (``make flow-timing``, with the flow's
+own extraction and the layout clock file) give these slacks for the same legs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - leg
+     - setup, slow, here
+     - sign-off
+     - flow
+     - hold, fast, here
+     - sign-off
+     - flow
+   * - cell bus pads to input registers
+     - -0.07
+     - +0.18
+     - -0.10
+     - +1.87
+     - not listed
+     - not listed
+   * - ``cb_clav`` register to pad
+     - -0.32
+     - +0.16
+     - -0.49
+     - +1.60
+     - not listed
+     - not listed
+   * - packet bus registers to pads
+     - +1.46
+     - +1.47
+     - +1.47
+     - +0.30
+     - +0.23
+     - +0.28
+   * - ``pb_pa`` pad to capture register
+     - +0.74
+     - +1.04
+     - +1.16
+     - +0.81
+     - +0.81
+     - +0.77
+
+Sign-off reads the same layout, extraction and constraints, and still passes
+both paths that miss here. Its timing of 695f2ef links the pads to the
+platform's ``sg13g2_io`` views for a core supply of 1.35 V at the slow corner
+and 1.65 V at the fast one. The ``sg13g2_io`` macro entry of the sign-off
+configuration adds them after the corner's own pad views, and the timer keeps
+the views read last. Those pads are faster, so sign-off reads ``cb_clav``, the
+cell bus inputs and ``pb_pa`` 0.25 to 0.48 ns better at the slow corner. The
+packet bus outputs are launched and captured through output pads alike, so the
+views cancel there at the slow corner but not at the fast one. The flow reads
+``cb_clav`` 0.17 ns worse again, because its extraction puts more capacitance
+on the pad net (see the run record "Closure: timing in both modes", section
+Flow timing against sign-off), and it times ``pb_pa`` to a clock that starts
+at the pad's core-side pin.
+
+Of the core legs, sign-off's reports list only the mapping table's read (1.31
+ns, as here) and the slices' hold into ``A_DIN`` (0.05 ns at the fast corner,
+as here), and the flow's log lists the first (1.31 ns) and the second at other
+pins (0.08 ns). Both give only the worst few paths of each clock group, the
+flow's log without their start points, so they are not enough to compare the
+other legs bus by bus.
 
 Not measured
 ------------
 
 - The lengths are of whole nets. Where a net also feeds a scan-chain input or
-  another unit, that branch is counted with it. For example the pad net of
-  ``cb_data[1]`` (1.59 mm) also carries the scan input to a capture register
-  of bank 0, and the word register's nets also carry the word stream north.
-  The routed distance from a driver to one of its loads was not measured.
+  another unit, that branch is counted with it. The nets at the word
+  register's outputs, for example, also carry the word to the context banks
+  and the mapping table. The routed distance from a
+  driver to one of its loads was not measured.
 - The slack is that of the worst path from station to station. Paths that
   only share a net with a bus are not included.
-- Hold, the fast and typical corners and crosstalk were not analysed here,
-  and the parasitics are the flow's own extraction with no second extractor
-  to compare against.
+- The script's tables also hold setup at the fast corner, hold at the slow
+  one and the typical corner, which are not given here. The shift mode and
+  crosstalk were not analysed, and the parasitics come from one extractor.
 - The nets between the ports and the pads, in the pad ring, are not counted.
 - The cell FIFO to parse bus, the word stream north to the CRC delay line and
   the descriptor push and pop of the completion queue are not covered.
