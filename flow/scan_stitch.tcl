@@ -219,6 +219,23 @@ proc lockup_latch {name data_net clock_net near} {
     return $out
 }
 
+# Scan input branch
+# Each chain's scan input leaves its cell bus pin through a buffer of its
+# own, so that the shift-mode hold delay of the chain's head, which is
+# clocked up to 3.8 ns after the pin, lies on that branch alone and not on
+# the cell bus input's functional path.
+proc scan_in_branch {index pad_net near} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_in_buffer_$index]
+    $buffer setLocation [[$near getBBox] xMin] [[$near getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $pad_net
+    set branch [odb::dbNet_create $block scan_in_$index]
+    [$buffer findITerm X] connect $branch
+    lappend ::scan_in_buffers $buffer
+    return $branch
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < 8} {incr i} {
     set chain [lindex $chains $i]
@@ -226,7 +243,7 @@ for {set i 0} {$i < 8} {incr i} {
     if {[$last getName] in $first_stages || [regexp {\.(meta|stage1)\$} [$last getName]]} {
         utl::error FLW 406 "scan: chain $i ends on a synchronizer's first stage [$last getName]"
     }
-    set previous [core_net_of_input "cb_data\[$i\]"]
+    set previous [scan_in_branch $i [core_net_of_input "cb_data\[$i\]"] [lindex $chain 0]]
     if {$i == 6} {
         set previous [lockup_latch scan_lockup_pb_clk_fb $previous [core_net_of_input pb_clk] [lindex $chain 0]]
     }
@@ -253,3 +270,6 @@ for {set i 0} {$i < 8} {incr i} {
 }
 close $report
 global_connect
+foreach buffer $::scan_in_buffers {
+    $buffer setDoNotTouch 1
+}
