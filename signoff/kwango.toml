@@ -101,6 +101,10 @@ reason = "the 10 pF board load lies above the output pads' Liberty capacitance l
 name = ["u_core.u_ingress.cb_clav*"]
 reason = "the cb_clav register is clocked straight from the cb_clk pad, ahead of the cell bus clock tree, so that the 5.0 ns output budget at the pin has the shortest clock path"
 
+[[timing.offset]]
+name = ["scan_lockup_pb_clk_fb"]
+reason = "the lockup latch of the packet bus chain takes only scan data from cb_data[6], which is asynchronous to pb_clk in function and has no pin budget against it; in shift its hold is met with the tree's own latency"
+
 # Own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/reset_x_enable.patch"
