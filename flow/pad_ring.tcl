@@ -95,4 +95,29 @@ connect_by_abutment
 # Bond pads, outside each pad cell
 place_bondpad -bond $::env(IO_BONDPAD_NAME) [concat $north $south $west $east] -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
+# Signal ports on TopMetal1
+# place_bondpad puts each port on the bond pad's highest pin layer, but
+# TopMetal2 is kept for power. The bond pad is a full stack from Metal2 to
+# TopMetal2 with vias at every level, so a signal port takes the same square
+# on TopMetal1. The supply ports stay on TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        set status [$pin getPlacementStatus]
+        set rects {}
+        foreach box [$pin getBoxes] {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $bterm]
+        foreach rect $rects {
+            odb::dbBox_create $pin $port_layer {*}$rect
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 remove_io_rows
