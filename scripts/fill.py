@@ -10,6 +10,7 @@ is placed in the gaps of the pad ring and the keep-outs around the SRAMs.
 """
 
 import argparse
+import fnmatch
 import sys
 import time
 
@@ -31,11 +32,22 @@ FRONT = [
     ("GatPoly", 5, 5.0, 1.4, 3.6, 2.5),
 ]
 FILLER = 22
+RING_CELLS = ("sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*")
 SEAL_CLEARANCE = 10.0
 CELL_CLEARANCE = 2.0
 
 
-def region_of(layout, top, layer, datatype):
+def ring_cells(layout):
+    """Pad, corner and I/O filler cells with every cell below them."""
+    cells = set()
+    for cell in layout.each_cell():
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in RING_CELLS):
+            cells.add(cell.cell_index())
+            cells.update(cell.called_cells())
+    return sorted(cells)
+
+
+def region_of(layout, top, layer, datatype, ring):
     """Shapes of a layer outside the standard cells and SRAMs, which are kept
     out as a whole on the layers that they use."""
     index = layout.find_layer(layer, datatype)
@@ -44,9 +56,11 @@ def region_of(layout, top, layer, datatype):
     shapes = top.begin_shapes_rec(index)
     shapes.unselect_cells("sg13g2_*")
     shapes.unselect_cells("RM_IHPSG13_*")
-    shapes.select_cells("sg13g2_IOPad*")
-    shapes.select_cells("sg13g2_Corner")
-    shapes.select_cells("sg13g2_Filler*")
+
+    # The pads draw most of their metal in subcells that are also named
+    # sg13g2_* (sg13g2_LevelDown, sg13g2_SecondaryProtection), so the whole
+    # ring hierarchy is selected again by index.
+    shapes.select_cells(ring)
     return db.Region(shapes)
 
 
@@ -87,10 +101,11 @@ def main():
         if instance.cell.name.startswith("RM_IHPSG13_"):
             macros.insert(instance.bbox())
 
+    ring = ring_cells(layout)
     for name, layer, width, height, space, clearance in METALS + FRONT:
         start = time.time()
-        own = region_of(layout, top, layer, 0)
-        own += region_of(layout, top, layer, 2)
+        own = region_of(layout, top, layer, 0, ring)
+        own += region_of(layout, top, layer, 2, ring)
         blocked = own.sized(um(clearance))
         if name == "Metal1" or (name, layer) in [(item[0], item[1]) for item in FRONT]:
             blocked += outlines.sized(um(CELL_CLEARANCE))
