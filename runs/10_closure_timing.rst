@@ -134,7 +134,36 @@ shift, fast    +8.321         +8.364         +0.084         +0.083
 ============== ============== ============== ============== ==============
 
 Only function setup at the slow corner differs by more than 0.13 ns. Its
-worst path in the flow is ``cb_clav``, whose pad sees 11.62 pF there: the
-flow's extraction puts 1.62 pF on the net between the pad and its bond pad,
-which sign-off's extraction leaves at the 10 pF board load. The flow is
-pessimistic there, and its repair leaves the clock tree alone (RSZ-9942).
+worst path in the flow is ``cb_clav``. Most of the difference (0.48 of
+0.65 ns) was sign-off's own: it linked the pads to the platform's 1.35 V
+and 1.65 V views, which it found by the macro's name and read after the
+kit's views of the corner's supply. The rest is the flow's extraction,
+which puts 1.62 pF on the net between the pad and its bond pad, where
+sign-off sees the 10 pF board load alone.
+
+Pad views
+---------
+
+``signoff/kwango.toml`` now names the kit's pad views of each corner's own
+core supply (1.08, 1.20 and 1.32 V) under the pads' ``[[macro]]``. Timing
+run t6 (layout of fc5bafc) then found::
+
+    fail output_setup/func/slow_1p08V_125C: -0.26297 ns, u_core.u_ingress.cb_clav$_DFF_PN0_/Q to cb_clav
+
+The plan expected this miss (0.1 to 0.3 ns). The 30 mA pad takes 4.31 ns
+into 10 pF of the 4.72 ns left after uncertainty, and the flop, clocked
+straight from the cb_clk pad ahead of the tree and placed beside the
+cb_clav pad, takes 0.67 ns with its input pad and two inverters. What is
+left to win does not cover 0.26 ns: a flop without scan saves about
+0.05 ns of clock-to-output, driving the pad without the two inverters at
+most 0.15 ns, and the kit has no faster output pad. The miss stays in
+``signoff/pending`` with its path.
+
+The same views showed the cell bus inputs 0.07 ns short of setup at the slow
+corner, because the shift-mode hold delay of the chain heads (up to 5.8 ns
+at the slow corner on ``cb_data[3]``) sat on the pins' functional path.
+Each chain's scan input now leaves its pin through a buffer of its own, and
+that delay lies on the scan branch. In t6 the cell bus inputs met setup.
+The clocks check also counted the lockup latch as a port register, 0.74 ns
+from pb_clk's mean arrival; it takes only scan data and is listed under
+``[[timing.offset]]``.

@@ -20,6 +20,11 @@ first route           routed, GDS      met      0.00     -2.66    0        0    
 signoff run 1         sign-off         met      0.00     -2.66    0        \-    \-          ``08_signoff_runs.rst``
 signoff run 2         timing only      +0.211   0.00     -4.30    \-       \-    \-          ``08_signoff_runs.rst``
 repair buffers        routed, GDS      +0.210   0.00     -4.29    0        0     \-          ``12_buffers.rst``
+timing t1, 16f0d18    timing only      +0.194   0.00     -3.015   0        0     \-          ``10_closure_timing.rst``
+timing t2, 405a13a    timing only      -0.316   -0.32    -0.067   0        0     \-          ``10_closure_timing.rst``
+timing t3, 78d9464    timing only      +0.199   0.00     -0.119   0        0     \-          ``10_closure_timing.rst``
+timing t4, 695f2ef    timing only      +0.157   0.00     +0.046   0        0     \-          ``10_closure_timing.rst``
+timing t6, fc5bafc    timing only      -0.263   -0.26    +0.038   0        0     \-          ``10_closure_timing.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -29,3 +34,8 @@ hand-off views of 35736a2, with their parasitics and timing models compared
 against the sign-off run and flat timing.
 ``12_buffers.rst`` sorts the cells that the layout adds by cause, and
 records the scan reorder and the tree's slew aim that removed 640 of them.
+The timing runs t1 to t6 are sign-off runs of the timing, structure,
+crossing and equivalence checks on the layouts of ``10_closure_timing.rst``;
+t6 is the first with the pads timed at each corner's own core supply, and
+its setup miss is cb_clav. ``11_pad_load.rst`` has the three attempts at
+the pad load of ``spi_miso`` and ``pb_clk_out``.
