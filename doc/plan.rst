@@ -1046,6 +1046,12 @@ That is 12, 13, 30 and 33 pads, with 52 signal, 16 core supply and 20 I/O
 supply pads in all. The 20 packet bus outputs can switch together, so each of
 them has an I/O supply pair within five pads.
 
+Each pad has a 70 um bond pad just outside it, a stack of every metal from
+Metal2 to TopMetal2 joined by vias at each level. The bond opening is on
+TopMetal2. A signal port is drawn on the bond pad's TopMetal1 and a supply
+port on its TopMetal2, so that no signal shape lies on TopMetal2, which
+carries power only.
+
 Clock tree
 ~~~~~~~~~~
 

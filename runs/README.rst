@@ -19,6 +19,7 @@ core for CQ 48        placement        +0.728   0.00     -0.284   0        \-   
 first route           routed, GDS      met      0.00     -2.66    0        0     \-          ``07_first_route.rst``
 signoff run 1         sign-off         met      0.00     -2.66    0        \-    \-          ``08_signoff_runs.rst``
 signoff run 2         timing only      +0.211   0.00     -4.30    \-       \-    \-          ``08_signoff_runs.rst``
+pad pins              LVS and routing  \-       \-       \-       \-       0     \-          ``09_pad_pins.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
