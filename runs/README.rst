@@ -25,6 +25,7 @@ timing t2, 405a13a    timing only      -0.316   -0.32    -0.067   0        0    
 timing t3, 78d9464    timing only      +0.199   0.00     -0.119   0        0     \-          ``10_closure_timing.rst``
 timing t4, 695f2ef    timing only      +0.157   0.00     +0.046   0        0     \-          ``10_closure_timing.rst``
 timing t6, fc5bafc    timing only      -0.263   -0.26    +0.038   0        0     \-          ``10_closure_timing.rst``
+pad pins              LVS and routing  \-       \-       \-       \-       0     \-          ``13_pad_pins.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
