@@ -9,8 +9,9 @@ mapping tables, and the two pad buses join the west and east pads to their
 registers. This document gives, for each bus, where its registers are placed,
 which layers it is routed on, how long it is, how much setup margin it keeps
 at the slow corner and how much hold at the fast one. Every figure comes from
-``scripts/bus_plan.tcl`` on the routed layout of commit ``695f2ef`` (its final
-DEF, with the sign-off run's extraction of the same layout).
+``scripts/bus_plan.tcl`` on the closing layout, that of commit ``ffa2264``
+(sign-off run 3), with its final DEF and the sign-off run's extraction of the
+same layout.
 
 Method
 ------
@@ -79,94 +80,95 @@ All instances below ``u_core`` are named without that prefix. A slice is
      - placed at (um)
    * - word broadcast
      - word register ``u_parse.word_data[15:0]``
-     - (1,030, 1,752), x 950 to 1,104, y 877 to 1,901
+     - (1,035, 1,801), x 935 to 1,107, y 1,629 to 1,939
    * -
      - ``u_parse.word_index[4:0]`` and ``u_parse.word_valid``
-     - (1,100, 1,801) and (1,163, 2,187)
+     - (1,111, 1,799) and (1,172, 2,183)
    * -
      - slices of banks 0 and 1, south channel
-     - (962, 752) and (1,748, 752)
+     - (957, 753) and (1,746, 751)
    * -
      - slices of banks 2 and 3, south channel
-     - (976, 876) and (1,750, 862), bank 2 reaching up to y 1,622
+     - (969, 876) and (1,750, 861), bank 2 reaching up to y 1,618
    * -
      - slices of banks 4 and 5, middle band
-     - (972, 1,624) and (1,749, 1,625)
+     - (970, 1,624) and (1,747, 1,626)
    * - read return
      - capture registers ``u_payload.g_bank[b].capture_word[63:0]``
      - banks 0 and 1 at y 737 and 738, banks 2 and 3 at y 877, banks 4 and 5
-       at y 1,610 and 1,612, each at x 978 to 985 (even) or 1,741 to 1,749
+       at y 1,610 and 1,612, each at x 973 to 979 (even) or 1,749 to 1,750
        (odd)
    * -
      - return select ``u_payload.return_select[5:0]``
-     - x 1,337 to 1,442, y 756 to 1,641
+     - x 1,355 to 1,444, y 764 to 1,637
    * -
      - return station ``u_payload.prd_data[63:0]``, south channel
-     - (1,459, 834), x 1,343 to 1,572
+     - (1,464, 835), x 1,352 to 1,571
    * -
      - serializer ``u_egress.rest_data[47:0]`` and ``u_egress.out_word[15:0]``
-     - (1,479, 807) and (1,614, 1,666)
+     - (1,481, 807) and (1,610, 1,665)
    * - payload bank inputs
      - bank input registers ``u_payload.bank_addr[b][9:0]``,
        ``bank_men[b]``, ``bank_wen[b]``
      - ``bank_addr`` at each bank's pin edge, for example ``bank_addr[0]`` at
-       (965, 761) and ``bank_addr[5]`` at (1,759, 1,622), ``bank_men`` and
-       ``bank_wen`` spread over x 933 to 1,774, y 737 to 1,648
+       (963, 766) and ``bank_addr[5]`` at (1,769, 1,621), ``bank_men`` and
+       ``bank_wen`` spread over x 935 to 1,790, y 752 to 1,641
    * -
      - read strobes ``u_payload.bank_ren[5:0]``
-     - x 1,326 to 1,523, y 782 to 1,644
+     - x 1,331 to 1,498, y 782 to 1,641
    * -
      - read issue ``u_egress.read_block[9:0]``, ``read_bank[2:0]``,
        ``bytes_left``, ``frame_valid``, ``credit_ok``, ``slot_wait`` and
        the rest of the egress state
-     - ``read_block`` at (1,362, 2,407), ``read_bank`` at (1,410, 1,649),
-       ``bytes_left`` at (1,446, 1,680), the rest at x 1,384 to 1,699,
-       y 1,652 to 1,720
+     - ``read_block`` at (1,370, 2,406), ``read_bank`` at (1,402, 1,655),
+       ``bytes_left`` at (1,438, 1,688), the rest at x 1,400 to 1,697,
+       y 1,659 to 1,739
    * -
      - write address ``u_buffer.free_head[9:0]`` and the cell checks
-       ``u_reassembly.cell_state``, ``cell_oversize``, ``cell_perr``
-     - ``free_head`` at (1,290, 2,424), checks at y 2,270 (``cell_perr``)
-       to 2,627
+       ``u_reassembly.cell_state``, ``cell_oversize``, ``cell_perr``,
+       ``cell_enable``
+     - ``free_head`` at (1,294, 2,422), checks at y 2,272 (``cell_perr``)
+       to 2,646 (``cell_enable``)
    * - context loop
      - capture registers ``u_reassembly.capture0[63:0]``, ``capture1[63:0]``
-     - (979, 2,762) and (1,744, 2,762)
+     - (970, 2,763) and (1,750, 2,762)
    * -
      - forwarding and checks ``u_reassembly.cell_*``, ``residue[31:0]``,
        ``rfree_*``
-     - x 1,231 to 1,449, y 2,465 to 2,748, ``residue`` at (1,307, 2,708)
+     - x 1,233 to 1,468, y 2,468 to 2,748, ``residue`` at (1,312, 2,706)
    * -
      - pending register ``u_reassembly.pending_context[63:0]``,
        ``pending_conn[10:0]``
-     - (1,370, 2,661) and (1,132, 2,692)
+     - (1,372, 2,659) and (1,140, 2,693)
    * - link table
      - input registers ``u_buffer.link_address[9:0]``, ``link_wdata[15:0]``,
        ``link_enable``, ``link_write``, ``link_read``
-     - x 1,103 to 1,299, y 2,578 to 2,650, with ``u_link`` at x 1,000 to
+     - x 1,099 to 1,299, y 2,604 to 2,646, with ``u_link`` at x 1,000 to
        1,237
    * -
      - capture ``u_buffer.link_data[9:0]``
-     - (1,107, 2,603), x 1,034 to 1,264, y 2,408 to 2,631
+     - (1,105, 2,604), x 1,027 to 1,264, y 2,415 to 2,635
    * -
      - users ``u_egress.next_block``, ``u_buffer.follow_block``,
        ``u_regs.table_data_lo``
-     - (1,330, 2,400), (1,275, 2,410) and (1,374, 2,629)
+     - (1,336, 2,405), (1,272, 2,410) and (1,375, 2,624)
    * -
      - walk and free requests ``u_egress.read_block``, ``free_head``,
        ``walk_req``, ``free_valid``, ``free_returned``
-     - ``read_block`` and ``free_head`` at (1,362, 2,407) and
-       (1,378, 2,441), the three requests at x 1,384 to 1,448, y 1,701 to
-       1,727
+     - ``read_block`` and ``free_head`` at (1,370, 2,406) and
+       (1,384, 2,446), the three requests at x 1,395 to 1,452, y 1,716 to
+       1,739
    * - mapping table
      - capture ``u_regs.map_capture`` (26 flops)
-     - (808, 2,631), with ``u_map`` at x 563 to 980
+     - (797, 2,630), with ``u_map`` at x 563 to 980
    * -
      - entry registers ``u_reassembly.cell_dlci[9:0]``, ``cell_enable``,
        ``cell_de_mode``
-     - (942, 2,647), (953, 2,640) and (919, 2,652)
+     - (937, 2,647), (953, 2,644) and (903, 2,654)
    * -
      - table access ``u_regs.table_index``, ``table_data_lo``,
        ``table_write``, ``map_init_address``
-     - x 967 to 1,478, y 2,582 to 2,657
+     - x 960 to 1,472, y 2,589 to 2,669
    * - pad buses
      - cell bus pads ``u_pad_cb_data_0`` to ``_15``, ``u_pad_cb_soc``,
        ``u_pad_cb_enb_n``, ``u_pad_cb_prty``
@@ -174,19 +176,19 @@ All instances below ``u_core`` are named without that prefix. A slice is
    * -
      - cell bus input registers ``u_ingress.data_q[15:0]``, ``soc_q``,
        ``valid_q``, ``prty_q``
-     - ``data_q`` at (781, 1,939), x 642 to 1,006, y 1,690 to 2,075, the
-       other three at about (670, 2,090)
+     - ``data_q`` at (767, 1,919), x 636 to 963, y 1,693 to 2,079, the
+       other three at about (676, 2,096)
    * -
      - ``u_ingress.cb_clav`` and ``u_pad_cb_clav``
-     - (389, 391) and (230, 374)
+     - (403, 387) and (230, 374)
    * -
      - packet bus registers ``u_pkt_egress.pb_data[15:0]``, ``pb_enb_n``,
        ``pb_sop``, ``pb_eop``, ``pb_mod``, and their pads
-     - registers at x 2,305 to 2,335, y 457 to 2,937, pads at x 2,486,
+     - registers at x 2,304 to 2,335, y 454 to 2,858, pads at x 2,486,
        y 412 to 2,986
    * -
      - ``u_pad_pb_pa`` and ``u_pkt_egress.pa_fed_back``
-     - (2,486, 366) and (2,295, 849)
+     - (2,486, 366) and (2,290, 1,125)
 
 The macros at the ends of the legs are ``u_payload.u_bank0.u_macro`` to
 ``u_bank5.u_macro``, ``u_reassembly.u_ctx0.u_macro`` and ``u_ctx1.u_macro``,
@@ -214,311 +216,311 @@ counted as nets of their own.
      - hold, fast (ns)
    * - word broadcast
      - word register to the six slices
-     - 118
-     - M2 2.5, M3 21.2, M4 19.0, M5 25.3, TM1 15.7
-     - 709 / 1,459
-     - +3.91
-     - +0.19
+     - 121
+     - M2 2.8, M3 21.2, M4 18.1, M5 25.0, TM1 15.6
+     - 682 / 1,559
+     - +4.54
+     - +0.21
    * -
      - index and valid to the slice clock gates
-     - 73
-     - M2 1.2, M3 3.8, M4 4.8, M5 6.0, TM1 11.1
-     - 369 / 1,361
-     - +4.93
-     - +0.38
+     - 78
+     - M2 1.4, M3 2.9, M4 5.5, M5 8.0, TM1 10.7
+     - 365 / 1,376
+     - +4.78
+     - +0.45
    * - read return
      - bank outputs to capture registers
-     - 386
-     - M2 7.1, M3 6.6, M4 0.8, M5 1.0
-     - 40 / 232
-     - +1.90
-     - +2.12
+     - 384
+     - M2 7.3, M3 5.7, M4 0.6, M5 0.3
+     - 36 / 193
+     - +2.11
+     - +2.07
    * -
      - capture registers to return station
-     - 781
-     - M2 21.2, M3 66.9, M4 32.7, M5 98.4, TM1 21.6
-     - 308 / 1,609
-     - +4.95
-     - +0.20
+     - 771
+     - M2 22.4, M3 68.4, M4 33.7, M5 98.2, TM1 18.7
+     - 313 / 1,687
+     - +4.27
+     - +0.26
    * -
      - bank 0 capture to return station
      - 192
-     - M2 2.6, M3 13.3, M4 6.8, M5 18.2
-     - 213 / 907
-     - +6.56
-     - +0.25
+     - M2 2.3, M3 14.2, M4 7.1, M5 17.6
+     - 214 / 820
+     - +6.66
+     - +0.32
    * -
      - bank 1 capture to return station
      - 192
-     - M2 2.5, M3 9.3, M4 7.3, M5 12.9
-     - 166 / 1,609
-     - +6.93
-     - +0.24
+     - M2 2.4, M3 9.9, M4 6.9, M5 12.1
+     - 163 / 1,239
+     - +6.85
+     - +0.28
    * -
      - bank 2 capture to return station
      - 192
-     - M2 2.2, M3 12.7, M4 1.7, M5 18.4
-     - 182 / 828
+     - M2 2.2, M3 13.2, M4 1.6, M5 18.4
+     - 184 / 823
      - +6.74
-     - +0.24
+     - +0.26
    * -
      - bank 3 capture to return station
      - 192
-     - M2 2.2, M3 8.7, M4 1.6, M5 12.5, TM1 0.7
-     - 134 / 836
-     - +6.86
-     - +0.21
+     - M2 2.2, M3 8.5, M4 2.3, M5 13.0
+     - 135 / 1,033
+     - +6.89
+     - +0.26
    * -
      - bank 4 capture to return station
-     - 256
-     - M2 15.2, M3 16.1, M4 18.9, M5 24.7, TM1 20.2
-     - 372 / 1,496
-     - +5.57
-     - +0.41
+     - 257
+     - M2 16.5, M3 16.3, M4 21.3, M5 25.2, TM1 18.0
+     - 379 / 1,687
+     - +5.29
+     - +0.46
    * -
      - bank 5 capture to return station
      - 256
-     - M2 15.2, M3 11.8, M4 20.0, M5 19.3, TM1 20.7
-     - 340 / 1,593
-     - +5.73
-     - +0.41
+     - M2 16.5, M3 12.6, M4 20.8, M5 18.9, TM1 17.9
+     - 339 / 1,687
+     - +5.70
+     - +0.46
    * -
      - return station to serializer
      - 200
-     - M2 1.7, M3 3.9, M4 3.7, M5 4.7, TM1 9.2
-     - 116 / 1,463
-     - +6.07
-     - +0.19
+     - M2 1.7, M3 3.9, M4 2.4, M5 2.3, TM1 10.6
+     - 104 / 1,370
+     - +6.46
+     - +0.21
    * - payload bank inputs
      - staging slices to ``A_DIN``
-     - 789
-     - M2 11.5, M3 12.2, M4 4.5, M5 4.6
-     - 42 / 1,152
-     - +7.66
-     - +0.05
+     - 439
+     - M2 9.1, M3 10.7, M4 6.6, M5 4.1, TM1 1.5
+     - 73 / 888
+     - +7.79
+     - +0.08
    * -
      - bank input registers to the macros
-     - 94
-     - M2 2.1, M3 3.0, M4 1.6, M5 1.2, TM1 0.7
-     - 91 / 958
-     - +6.02
-     - +0.11
+     - 93
+     - M2 1.8, M3 2.5, M4 2.1, M5 1.5, TM1 0.7
+     - 92 / 738
+     - +6.29
+     - +0.18
    * -
      - egress reader to bank input registers (read)
-     - 248
-     - M2 4.8, M3 5.2, M4 13.8, M5 11.2, TM1 14.5
-     - 199 / 3,031
-     - +2.97
-     - +0.30
+     - 245
+     - M2 6.0, M3 6.6, M4 12.0, M5 8.1, TM1 15.1
+     - 195 / 2,940
+     - +3.08
+     - +0.29
    * -
      - allocator and checks to bank input registers (write)
-     - 239
-     - M2 5.2, M3 5.6, M4 16.4, M5 12.2, TM1 15.5
-     - 230 / 3,031
-     - +3.26
-     - +0.64
+     - 236
+     - M2 6.2, M3 6.9, M4 15.5, M5 9.4, TM1 15.9
+     - 228 / 2,940
+     - +3.24
+     - +0.71
    * - context loop
      - context banks to capture registers
-     - 130
-     - M2 2.4, M3 1.7, M4 0.2, M5 0.8
-     - 39 / 307
-     - +1.43
-     - +2.32
+     - 128
+     - M2 2.5, M3 1.3, M4 0.1
+     - 31 / 156
+     - +1.67
+     - +2.28
    * -
      - capture to forwarding mux, CRC and checks
-     - 800
-     - M2 7.2, M3 26.4, M4 14.1, M5 36.8, TM1 0.1
-     - 106 / 1,401
-     - +1.84
-     - +0.41
+     - 799
+     - M2 6.2, M3 28.7, M4 13.1, M5 34.9, TM1 0.1
+     - 104 / 982
+     - +2.45
+     - +0.40
    * -
      - word register to context bank inputs
-     - 477
-     - M2 5.1, M3 28.2, M4 15.4, M5 40.4, TM1 5.8
-     - 199 / 1,308
-     - +3.03
-     - +0.41
+     - 464
+     - M2 4.7, M3 26.4, M4 15.1, M5 41.9, TM1 6.8
+     - 205 / 1,353
+     - +3.62
+     - +0.43
    * -
      - pending register to context bank inputs
-     - 469
-     - M2 5.9, M3 29.3, M4 10.5, M5 38.8, TM1 0.3
-     - 181 / 947
-     - +4.82
-     - +0.10
+     - 453
+     - M2 5.4, M3 28.1, M4 10.5, M5 40.0, TM1 0.4
+     - 186 / 1,040
+     - +4.91
+     - +0.09
    * - link table
      - input registers to ``u_link``
-     - 64
-     - M2 1.0, M3 2.0, M4 0.3, M5 0.8
-     - 65 / 288
-     - +7.15
+     - 42
+     - M2 0.9, M3 1.6, M4 0.4, M5 1.2
+     - 97 / 354
+     - +7.06
      - +0.09
    * -
      - ``u_link`` to capture register
-     - 11
-     - M2 0.3, M3 0.2, M4 0.2, M5 0.1
-     - 69 / 401
-     - +1.48
-     - +2.22
+     - 12
+     - M2 0.2, M3 0.1, M4 0.2, M5 0.2
+     - 61 / 434
+     - +1.87
+     - +2.15
    * -
      - capture to egress reader, allocator and registers
      - 70
-     - M2 0.6, M3 1.8, M4 1.8, M5 1.8, TM1 1.0
-     - 100 / 1,315
-     - +6.87
-     - +0.32
+     - M2 0.4, M3 1.7, M4 2.3, M5 1.7
+     - 88 / 591
+     - +6.98
+     - +0.26
    * -
      - egress reader to link input registers
-     - 151
-     - M2 1.8, M3 2.9, M4 6.4, M5 2.4
-     - 90 / 955
-     - +4.13
-     - +0.33
+     - 153
+     - M2 2.2, M3 3.1, M4 5.9, M5 2.3
+     - 89 / 939
+     - +4.16
+     - +0.39
    * - mapping table
      - word register to ``u_map``
-     - 100
-     - M2 1.1, M3 3.7, M4 7.0, M5 4.8, TM1 4.9
-     - 215 / 1,133
-     - +4.80
-     - +0.31
+     - 89
+     - M2 1.2, M3 3.6, M4 8.0, M5 5.2, TM1 5.5
+     - 263 / 1,353
+     - +4.98
+     - +0.40
    * -
      - ``u_map`` to capture register
-     - 28
-     - M2 0.7, M3 0.6, M4 0.2, M5 0.1
-     - 53 / 151
-     - +1.31
-     - +2.40
+     - 26
+     - M2 0.7, M3 0.3, M4 0.1
+     - 41 / 72
+     - +1.55
+     - +2.37
    * -
      - capture to reassembly
      - 65
-     - M2 0.4, M3 2.1, M4 0.2, M5 1.2
-     - 62 / 259
-     - +7.33
-     - +0.25
+     - M2 0.4, M3 2.3, M4 0.1, M5 1.5
+     - 68 / 257
+     - +7.26
+     - +0.23
    * -
      - register file to ``u_map``
-     - 194
-     - M2 2.2, M3 10.1, M4 3.3, M5 14.7
-     - 156 / 930
-     - +5.93
-     - +0.08
+     - 179
+     - M2 2.2, M3 10.7, M4 3.4, M5 14.1
+     - 170 / 1,085
+     - +5.82
+     - +0.12
    * - pad buses
      - cell bus pads to input registers
-     - 184
-     - M2 0.8, M3 1.3, M4 9.3, M5 10.8, TM1 2.0
-     - 131 / 2,094
-     - -0.07
-     - +1.87
+     - 164
+     - M2 0.8, M3 1.2, M4 10.5, M5 10.6, TM1 3.2
+     - 160 / 1,868
+     - +0.08
+     - +1.99
    * -
      - ``cb_clav`` register to pad
      - 3
      - M5 0.1
-     - 29 / 78
-     - -0.32
-     - +1.60
+     - 29 / 84
+     - -0.26
+     - +1.58
    * -
      - packet bus registers to pads
-     - 141
-     - M2 1.0, M3 1.8, M4 2.7
-     - 39 / 1,480
-     - +1.46
-     - +0.30
+     - 136
+     - M2 1.7, M3 1.8, M4 3.6
+     - 52 / 1,388
+     - +1.44
+     - +0.32
    * -
      - ``pb_pa`` pad to capture register
      - 9
-     - M3 0.1, M4 0.5
-     - 72 / 262
-     - +0.74
-     - +0.81
+     - M3 0.1, M4 0.7
+     - 102 / 529
+     - +0.28
+     - +1.02
 
-Two pad paths miss setup at the slow corner, ``cb_clav`` by 0.32 ns and the
-cell bus inputs by 0.07 ns. Every core leg keeps at least 1.31 ns of setup and
-0.05 ns of hold. Below, setup is always at the slow corner and hold at the
-fast one.
+One pad path misses setup at the slow corner. ``cb_clav`` misses by 0.26 ns,
+which sign-off lists as an open item, and the cell bus inputs meet it with
+0.08 ns. Every core leg keeps at least 1.55 ns of setup and 0.08 ns of hold.
+Below, setup is always at the slow corner and hold at the fast one.
 
 Word broadcast. The word register is placed in the middle band above bank 4,
-east of its centre, with its extent reaching down to the south channel (y
-877). Its bits pass 117 repeaters and cross rows 3 and 2 on TopMetal1 to the
-south channel. Of the 15.7 mm on TopMetal1, 14.1 mm lie over the macros, in
-vertical runs from x 749 to 1,997 rather than at one crossing. The worst path,
-``word_data[13]`` to a slice of bank 3, keeps 3.91 ns. ``word_valid`` sits 386
-um north of the index, and the load enables of the slice clock gates keep 4.93
-ns.
+east of its centre, and spans y 1,629 to 1,939. Its bits pass 120 repeaters
+and cross rows 3 and 2 on TopMetal1 to the south channel. Of the 15.6 mm on
+TopMetal1, 13.7 mm lie over the macros, in vertical runs from x 688 to 2,022
+rather than at one crossing. The worst path, ``word_data[9]`` to a slice of
+bank 1, keeps 4.54 ns. ``word_valid`` sits 384 um north of the index, and the
+load enables of the slice clock gates keep 4.78 ns.
 
 Read return. Every capture register is placed about 20 um from its bank's
-edge, and the reads keep 1.90 ns. The return station is placed in the south
+edge, and the reads keep 2.11 ns. The return station is placed in the south
 channel between the four lower banks. Banks 0 to 3 reach it along the channel
-on Metal3 and Metal5 with 6.56 to 6.93 ns. Banks 4 and 5 cross rows 3 and 2 on
-TopMetal1 (17.4 and 18.1 mm of it over the macros, at x 1,221 to 2,076), which
-makes them the longest, and they keep 5.57 and 5.73 ns. The worst path into
+on Metal3 and Metal5 with 6.66 to 6.89 ns. Banks 4 and 5 cross rows 3 and 2 on
+TopMetal1 (15.7 mm of it over the macros for each, at x 610 to 2,097), which
+makes them the longest, and they keep 5.29 and 5.70 ns. The worst path into
 the station starts at the return select, whose six registers are spread from
-the south channel to the middle band (``return_select[4]`` to
-``prd_data[54]``, 4.95 ns). From the station the 48 low bits go to
+the south channel to the middle band (``return_select[5]`` to
+``prd_data[62]``, 4.27 ns). From the station the 48 low bits go to
 ``rest_data`` beside it, and the 16 high bits cross the rows once more to
-``out_word`` in the middle band, with 6.07 ns.
+``out_word`` in the middle band, with 6.46 ns.
 
-Payload bank inputs. The slices drive ``A_DIN`` through 393 repeaters and 19
-delay cells and keep 7.66 ns of setup. This leg has the least hold of any leg,
-0.05 ns at the fast corner (``part[1]`` of bank 2's fourth quarter into
-``A_DIN[1]``). The address registers sit at their banks' pin edges, while the
+Payload bank inputs. The slices drive ``A_DIN`` through 62 repeaters and no
+delay cells and keep 7.79 ns of setup. This leg has the least hold of any leg,
+0.08 ns at the fast corner (``part[8]`` of bank 2's fourth quarter into
+``A_DIN[8]``). The address registers sit at their banks' pin edges, while the
 enables and read strobes are spread between the south channel and the middle
-band. They keep 6.02 ns. The egress reader issues its reads partly from the
+band. They keep 6.29 ns. The egress reader issues its reads partly from the
 free part of the north inner row (``read_block``) and partly from the middle
 band, and the write address comes from the allocator's ``free_head`` beside
-``read_block``, so both cross rows 3 and 2 on TopMetal1 (14.5 and 15.5 mm) to
-the bank input registers. The two legs share one net of 3,031 um, the longest
-of any bus. The read address keeps 2.97 ns (``bytes_left[11]`` to
-``bank_addr[3][0]``) and the write address 3.26 ns (``cell_enable`` to
-``bank_addr[1][8]``).
+``read_block``, so both cross rows 3 and 2 on TopMetal1 (15.1 and 15.9 mm) to
+the bank input registers. The two legs share one net of 2,940 um, the longest
+of any bus. The read address keeps 3.08 ns (``bytes_left[11]`` to
+``bank_addr[3][1]``) and the write address 3.24 ns (``cell_enable`` to
+``bank_addr[3][7]``).
 
 Context loop. The context reads are captured about 20 um below the banks'
-south edge and keep 1.43 ns. The forwarding mux, the CRC step and the checks
+south edge and keep 1.67 ns. The forwarding mux, the CRC step and the checks
 sit in the north channel and in the free part of the north inner row, between
 the two capture registers, and are wired mostly on Metal3 and Metal5. The
-longest of these nets (``capture1[60]``) is 1,401 um. The worst path,
-``capture0[1]`` to ``residue[12]``, keeps 1.84 ns, the least of any leg
+longest of these nets (``capture1[63]``) is 982 um. The worst path,
+``capture1[1]`` to ``residue[12]``, keeps 2.45 ns, the least of any leg
 between flip-flops. The address and data climb from the word register in the
-middle band to the context banks with 3.03 ns. The write-back from the pending
-register keeps 4.82 ns of setup and 0.10 ns of hold.
+middle band to the context banks with 3.62 ns. The write-back from the pending
+register keeps 4.91 ns of setup and 0.09 ns of hold.
 
 Link table. The table's input registers and its capture sit around the north
 edge of ``u_link``, and the users of the capture east of it. The read keeps
-1.48 ns. The free and walk requests of the egress reader come from the middle
-band, about 900 um south, over nets of up to 955 um (``walk_req``), and reach
-the input registers with 4.13 ns. The input registers hold the table with 0.09
+1.87 ns. The free and walk requests of the egress reader come from the middle
+band, about 900 um south, over nets of up to 939 um (``walk_req``), and reach
+the input registers with 4.16 ns. The input registers hold the table with 0.09
 ns at the fast corner.
 
-Mapping table. The read from ``u_map`` keeps 1.31 ns (``A_DOUT[11]`` to
-``map_capture[11]``), the least setup of any core leg, with 53 um of wire on
+Mapping table. The read from ``u_map`` keeps 1.55 ns (``A_DOUT[12]`` to
+``map_capture[12]``), the least setup of any core leg, with 41 um of wire on
 average, so its margin is set by the macro's clock-to-output and not by the
-route. The address from the word register climbs to ``u_map`` with 4.9 mm on
-TopMetal1 and keeps 4.80 ns. The captured entry reaches ``cell_dlci`` with
-7.33 ns, and the register file's writes keep 5.93 ns of setup and 0.08 ns of
+route. The address from the word register climbs to ``u_map`` with 5.5 mm on
+TopMetal1 and keeps 4.98 ns. The captured entry reaches ``cell_dlci`` with
+7.26 ns, and the register file's writes keep 5.82 ns of setup and 0.12 ns of
 hold.
 
 Pad paths
 ---------
 
 The cell bus input registers are not beside their pads. They are placed in the
-middle band, 0.4 to 0.8 mm east of the pad column, and the pad nets are routed
-mostly on Metal4 and Metal5. The leg carries 135 delay cells. The worst path,
-``cb_data[3]`` to ``data_q[3]``, passes nine of them (5.76 ns at the slow
-corner) and misses setup by 0.07 ns. These cells stand on the pad net ahead of
-its branch to a scan chain's input, for the hold of the shift mode, and the
-functional path to ``data_q`` passes them as well. At the fast corner the
-inputs hold with 1.87 ns.
+middle band, 0.4 to 0.7 mm east of the pad column, and the pad nets are routed
+mostly on Metal4 and Metal5. The leg carries 125 delay cells. The worst path,
+``cb_data[2]`` to ``data_q[2]``, passes eight of them (5.14 ns at the slow
+corner) and keeps 0.08 ns. These cells are there for the hold of the shift
+mode. Each chain's scan input now leaves the pad net through a buffer of its
+own (``scan_in_buffer_2`` for ``cb_data[2]``), but the delay cells stand on
+the pad net ahead of that branch, so the functional path to ``data_q`` passes
+them as well. At the fast corner the inputs hold with 1.99 ns.
 
-The ``cb_clav`` register is placed beside its pad, 88 um of wire away, and is
+The ``cb_clav`` register is placed beside its pad, 89 um of wire away, and is
 clocked from the ``cb_clk`` pad ahead of the cell bus tree. Its path is the
-clock pad (0.18 ns), the clock-to-output (0.41 ns), two inverters (0.14 ns)
-and the output pad into 10 pF (4.31 ns), 5.04 ns against 4.72 ns. It misses by
-0.32 ns. The pad alone takes 4.31 ns of the 4.72, so placement cannot close
-it.
+clock pad (0.15 ns), the clock-to-output (0.36 ns), two inverters (0.15 ns)
+and the output pad into 10 pF (4.31 ns), 4.98 ns against 4.72 ns. It misses by
+0.26 ns and is listed with this path among the open items of sign-off. The pad
+alone takes 4.31 ns of the 4.72, so placement cannot close it.
 
-The packet bus registers sit about 160 um west of their pads. Their worst path
-(``pb_data[6]``) carries three delay cells and keeps 1.46 ns, and the bus
-holds with 0.30 ns at the fast corner (``pb_data[15]``). ``pb_pa`` reaches
-``pa_fed_back``, 480 um north and 190 um west of its pad, through four delay
-cells and keeps 0.74 ns of setup and 0.81 ns of hold. Its capture clock is
+The packet bus registers sit about 165 um west of their pads. Their worst path
+(``pb_data[2]``) carries three delay cells and keeps 1.44 ns, and the bus
+holds with 0.32 ns at the fast corner (``pb_enb_n``). ``pb_pa`` reaches
+``pa_fed_back``, 760 um north and 195 um west of its pad, through five delay
+cells and keeps 0.28 ns of setup and 1.02 ns of hold. Its capture clock is
 ``pb_clk`` after the ``pb_clk_out`` pad and back through that pad's input
 side.
 
@@ -537,54 +539,52 @@ own extraction and the layout clock file) give these slacks for the same legs:
      - sign-off
      - flow
    * - cell bus pads to input registers
-     - -0.07
-     - +0.18
-     - -0.10
-     - +1.87
+     - +0.08
+     - +0.08
+     - +0.05
+     - +1.99
      - not listed
      - not listed
    * - ``cb_clav`` register to pad
-     - -0.32
-     - +0.16
-     - -0.49
-     - +1.60
+     - -0.26
+     - -0.26
+     - -0.44
+     - +1.58
      - not listed
      - not listed
    * - packet bus registers to pads
+     - +1.44
+     - +1.44
      - +1.46
-     - +1.47
-     - +1.47
+     - +0.32
+     - +0.32
      - +0.30
-     - +0.23
-     - +0.28
    * - ``pb_pa`` pad to capture register
-     - +0.74
-     - +1.04
-     - +1.16
-     - +0.81
-     - +0.81
-     - +0.77
+     - +0.28
+     - +0.28
+     - +0.64
+     - +1.02
+     - +1.02
+     - +0.96
 
-Sign-off reads the same layout, extraction and constraints, and still passes
-both paths that miss here. Its timing of 695f2ef links the pads to the
-platform's ``sg13g2_io`` views for a core supply of 1.35 V at the slow corner
-and 1.65 V at the fast one. The ``sg13g2_io`` macro entry of the sign-off
-configuration adds them after the corner's own pad views, and the timer keeps
-the views read last. Those pads are faster, so sign-off reads ``cb_clav``, the
-cell bus inputs and ``pb_pa`` 0.25 to 0.48 ns better at the slow corner. The
-packet bus outputs are launched and captured through output pads alike, so the
-views cancel there at the slow corner but not at the fast one. The flow reads
-``cb_clav`` 0.17 ns worse again, because its extraction puts more capacitance
-on the pad net (see the run record "Closure: timing in both modes", section
-Flow timing against sign-off), and it times ``pb_pa`` to a clock that starts
-at the pad's core-side pin.
+Sign-off reads the same layout, extraction and constraints, and it now links
+the pads to the views at each corner's own core supply, as the script does.
+The two agree on every pad leg, the ``cb_clav`` miss included. The flow comes
+within 0.03 ns of them on the cell bus inputs and the packet bus. It reads
+``cb_clav`` 0.18 ns worse, because its extraction puts 1.62 pF on the net
+between the pad and its bond pad, where sign-off sees the 10 pF board load
+alone (see the run record "Closure: timing in both modes", section Runs). It
+reads ``pb_pa`` 0.36 ns better at setup and 0.06 ns worse at hold, because it
+times ``pb_pa`` to a clock that starts at the pad's core-side pin (same
+record, section Flow timing against sign-off).
 
-Of the core legs, sign-off's reports list only the mapping table's read (1.31
-ns, as here) and the slices' hold into ``A_DIN`` (0.05 ns at the fast corner,
-as here), and the flow's log lists the first (1.31 ns) and the second at other
-pins (0.08 ns). Both give only the worst few paths of each clock group, the
-flow's log without their start points, so they are not enough to compare the
-other legs bus by bus.
+Of the core legs, sign-off's reports list only the mapping table's read (1.55
+ns, as here) and the slices' hold into ``A_DIN`` (0.08 ns at the fast corner,
+as here). The flow's log lists the first (1.54 ns) but not the second, because
+its worst hold paths of ``core_clk`` at the fast corner all end at scan
+inputs. Both give only the worst few paths of each clock group, the flow's log
+without their start points, so they are not enough to compare the other legs
+bus by bus.
 
 Not measured
 ------------
