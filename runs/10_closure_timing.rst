@@ -162,8 +162,12 @@ most 0.15 ns, and the kit has no faster output pad. The miss stays in
 The same views showed the cell bus inputs 0.07 ns short of setup at the slow
 corner, because the shift-mode hold delay of the chain heads (up to 5.8 ns
 at the slow corner on ``cb_data[3]``) sat on the pins' functional path.
-Each chain's scan input now leaves its pin through a buffer of its own, and
-that delay lies on the scan branch. In t6 the cell bus inputs met setup.
+Each chain's scan input now leaves its pin through a buffer of its own, so
+that the delay can lie on the scan branch. The repair still put it ahead of
+the branch on some pins (eight delay cells on ``cb_data[2]``'s pad net in
+the closing layout), where ``data_q`` needs some of it in shift too, and the
+cell bus inputs keep only 0.08 ns of setup at the slow corner
+(``doc/bus_plan.rst``).
 The clocks check also counted the lockup latch as a port register, 0.74 ns
 from pb_clk's mean arrival; it takes only scan data and is listed under
 ``[[timing.offset]]``.
