@@ -248,7 +248,43 @@ budgets below count from the rising clock edge at the clock's own pin.
      - inputs change up to 10 ns after a clock edge, outputs valid 10 ns
        before the next edge
 
-The slack at each pin will be filled in from the closing sign-off run.
+The slack at each pin in sign-off run 3 (the closing layout of ffa2264) is
+below, setup at the slow corner and hold at the fast one. The cell bus, packet
+bus and pb_pa figures are the bus plan's, which agree with the run's reports.
+A hold of "met" lies above the run's worst hold slack of any path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pins
+     - setup (ns)
+     - hold (ns)
+     - note
+   * - ``cb_data``, ``cb_soc``, ``cb_enb_n``, ``cb_prty``
+     - +0.08
+     - +1.99
+     - worst ``cb_data[2]``
+   * - ``cb_clav``
+     - -0.263
+     - +1.58
+     - listed miss
+   * - ``pb_data``, ``pb_enb_n``, ``pb_sop``, ``pb_eop``, ``pb_mod``
+     - +1.44
+     - +0.32
+     -
+   * - ``pb_pa``
+     - +0.28
+     - +1.02
+     -
+   * - ``spi_mosi``, ``spi_cs_n``
+     - +23.04
+     - met
+     -
+   * - ``spi_miso``
+     - +20.83
+     - met
+     -
 
 Power-up and reset
 ------------------
@@ -605,23 +641,14 @@ follows.
        point, so their pin timing is an estimate to that extent (run record
        Pad load of spi_miso and pb_clk_out). A board load of 9.6 pF or less
        on these two pins keeps both pads inside their tables.
-   * - shift-mode hold on the scan and cell bus inputs
-     - 27 endpoints, worst -4.30 ns at the slow corner (layout of 35736a2)
-     - None in function. On that layout a tester must hold these inputs for
-       at least 4.3 ns after each shift clock edge, where the budget allows
-       0 ns. The 10 ns budget leaves room for it. Later layouts repair
-       shift-mode hold in the flow, which the closing sign-off run will
-       confirm.
-   * - signal nets on TopMetal2
-     - 52 nets reach TopMetal2 only in their bond pads
-     - None. The pad ring puts the bond pad pins on TopMetal2, above the
-       router's top layer of TopMetal1, and the bond wires land there.
-   * - LVS at the pad edges
-     - 41 to 225 faults a pad type (layout of 0948127), where wires to the
-       pads' c2p and p2c pins touch the pads' inner Metal2
-     - The connection of each signal pad to the core is not yet verified.
-       The board cannot allow for it, and the layout cannot be signed off
-       until LVS is clean.
+   * - ``cb_clav`` output budget
+     - -0.263 ns at the slow corner (sign-off run 3): the cb_clk pad, the
+       flop beside the cb_clav pad and the 30 mA pad into 10 pF take 4.98 ns
+       of the 4.72 ns left after uncertainty
+     - At the slow corner ``cb_clav`` is valid 4.74 ns, not 5.0 ns, before
+       the next ``cb_clk`` edge at the pin, so the ATM device must sample it
+       with 0.26 ns less setup time than the budget gives. The typical and
+       fast corners meet the budget.
    * - DRC
      - the run on 0948127 had not finished its front-end, density and extra
        decks, and its back-end deck marked 78 M2Fil.c spacings in the Metal2
