@@ -254,3 +254,20 @@ it.
      - During layout the fed-back clock starts at the pad's core-side pin,
        and pb_pa is timed to it with the same budget.
      - correlation table in ``runs/10_closure_timing.rst``
+   * - C5
+     - LVS found 41 to 225 faults a pad type. The metal fill took the pads'
+       inner cells, whose names share the standard cells' prefix, for
+       standard cells and filled over their metal.
+     - blocking
+     - The fill keeps clear of every level of the pad, corner and I/O filler
+       hierarchy. The signal ports are drawn on the bond pads' TopMetal1.
+     - sign-off LVS (28 of 28) and routing (6 of 6) in run 3
+   * - C6
+     - Sign-off timed the pads with the platform's 1.35 V and 1.65 V views,
+       which hid a 0.26 ns miss on ``cb_clav`` and a 0.07 ns miss on the
+       cell bus inputs.
+     - serious
+     - The pads' views of each corner's own supply are named in the sign-off
+       configuration. Each scan input has its own buffer off the cell bus
+       pin. ``cb_clav`` stays a listed miss, as the plan expected.
+     - sign-off slack in run 3, ``doc/bus_plan.rst``

@@ -650,12 +650,11 @@ follows.
        with 0.26 ns less setup time than the budget gives. The typical and
        fast corners meet the budget.
    * - DRC
-     - the run on 0948127 had not finished its front-end, density and extra
-       decks, and its back-end deck marked 78 M2Fil.c spacings in the Metal2
-       fill and the Pad.fR markers of the kit's bond pads
-     - None on the board. The fill, and perhaps the bond pads, can still
-       change, so the bond plan should take the bond pad centres from the pad
-       list of the released layout.
+     - sign-off run 3 had not finished its DRC at landing; two of its six
+       rule sets had ended with no marker
+     - None on the board known so far. The fill can still change, so the
+       bond plan should take the bond pad centres from the pad list of the
+       released layout.
    * - ``pb_pa`` in the Liberty models
      - no check, because its capture clock returns through the
        ``pb_clk_out`` pad and a model can relate a check only to a clock pin

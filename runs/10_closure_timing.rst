@@ -124,14 +124,14 @@ Correlation on the layout of 695f2ef, the flow's timer (``make
 flow-timing``, the flow's extraction, one corner a session) against the
 sign-off run:
 
-============== ============== ============== ============== ==============
-mode, corner   setup, flow    setup, sign-off hold, flow     hold, sign-off
-============== ============== ============== ============== ==============
-func, slow     -0.493         +0.157         +0.172         +0.201
-func, fast     +2.428         +2.556         +0.079         +0.046
-shift, slow    +6.575         +6.594         +0.274         +0.278
-shift, fast    +8.321         +8.364         +0.084         +0.083
-============== ============== ============== ============== ==============
+============ =========== =============== ========== ==============
+mode, corner setup, flow setup, sign-off hold, flow hold, sign-off
+============ =========== =============== ========== ==============
+func, slow   -0.493      +0.157          +0.172     +0.201
+func, fast   +2.428      +2.556          +0.079     +0.046
+shift, slow  +6.575      +6.594          +0.274     +0.278
+shift, fast  +8.321      +8.364          +0.084     +0.083
+============ =========== =============== ========== ==============
 
 Only function setup at the slow corner differs by more than 0.13 ns. Its
 worst path in the flow is ``cb_clav``. Most of the difference (0.48 of

@@ -26,6 +26,7 @@ timing t3, 78d9464    timing only      +0.199   0.00     -0.119   0        0    
 timing t4, 695f2ef    timing only      +0.157   0.00     +0.046   0        0     \-          ``10_closure_timing.rst``
 timing t6, fc5bafc    timing only      -0.263   -0.26    +0.038   0        0     \-          ``10_closure_timing.rst``
 pad pins              LVS and routing  \-       \-       \-       \-       0     \-          ``13_pad_pins.rst``
+signoff run 3         sign-off (DRC)   -0.263   -0.26    +0.038   0        \-    \-          ``14_signoff_run3.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -38,5 +39,7 @@ records the scan reorder and the tree's slew aim that removed 640 of them.
 The timing runs t1 to t6 are sign-off runs of the timing, structure,
 crossing and equivalence checks on the layouts of ``10_closure_timing.rst``;
 t6 is the first with the pads timed at each corner's own core supply, and
-its setup miss is cb_clav. ``11_pad_load.rst`` has the three attempts at
+its setup miss is cb_clav. Run 3 is ``make signoff`` on ffa2264, whose DRC had not ended when the
+work landed; its WNS is the cb_clav output, and every register meets
+setup. ``11_pad_load.rst`` has the three attempts at
 the pad load of ``spi_miso`` and ``pb_clk_out``.
