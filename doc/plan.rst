@@ -1166,6 +1166,59 @@ run, from the pad pins as the only sources. The measured static drop and core
 power are from the sign-off run and go in this paragraph when it has
 finished. The die is filled to the density rules after routing.
 
+Fill
+----
+
+Fill is added to the streamed GDS by ``scripts/fill.py``, in the top cell and
+on each layer's filler datatype (22), from 10 um inside the seal ring's
+opening. The density rules come from the kit's layout rules (sections 5.6,
+5.9, 5.16 to 5.18, 5.22 and 5.25):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - layer
+     - global density
+     - any 800 x 800 um window
+     - drawn alone (35736a2)
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 29.0%
+   * - GatPoly
+     - at least 15%
+     - \-
+     - 12.0%
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - under 15% in the middle band
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     - \-
+     - \-
+
+The front end is the tight part. Activ and GatPoly fill may not lie over any
+cell, pad or macro, and outside the cells (with 1.5 um kept clear of their
+outlines) only 1.21 mm2 of the 9.51 mm2 die is left. Reaching 35% of Activ
+needs 0.57 mm2 of Activ fill there, and 15% of GatPoly another 0.29 mm2, so
+the two cannot sit side by side. The main tile therefore stacks them: a
+4.9 um GatPoly square over a 4.5 um Activ square (0.2 um inside it, where
+GFil.j asks 0.18), with a plain 4.9 um Activ square above it, on a
+5.72 x 10.85 um pitch. That gives 72% Activ and 39% GatPoly locally.
+Smaller stacked and Activ-only tiles take what is left.
+
+The metals are filled in four passes. The first lays 5 x 2 um shapes 1.2 um
+apart, which keeps open areas near 50% and so under the 60% global limit.
+The next three lay 1 um wide shapes 0.6 um apart, along the layer's routing
+direction, into the tracks between wires. Fill keeps 0.6 um from the layer's
+own shapes (MFil.c asks 0.42), and Metal1 fill goes only over filler cells
+and between cells. TopMetal1 and TopMetal2 get 5 x 10 um shapes 3.2 um apart
+and 7.5 um from their own shapes. Each pass fills what the one before left,
+with the shapes kept half their space inside each tile, so that no two tiles
+can come closer than the rules allow.
+
 Sizes
 -----
 
