@@ -8,6 +8,12 @@ synth = "build/kwango/synth.v"
 def = "build/kwango/final.def"
 gds = "build/kwango/final.gds"
 
+# The kit's extra rule sets run single-threaded on the flat die, and three
+# of the six had not ended after two hours. Above 10,000 cells a release
+# leaves them out, and so does every run here.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kwango_func.sdc"]
