@@ -271,3 +271,12 @@ it.
        configuration. Each scan input has its own buffer off the cell bus
        pin. ``cb_clav`` stays a listed miss, as the plan expected.
      - sign-off slack in run 3, ``doc/bus_plan.rst``
+   * - C7
+     - The fill missed the density rules: Activ 32.45% and GatPoly 13.10%
+       globally, Metal1 and Metal2 just under 35%, and 47 windows of
+       800 um under 25% in the densely routed middle band.
+     - blocking
+     - Activ fill stacks under GatPoly fill between the cells, and the metal
+       fill adds narrow shapes along the routing tracks, 0.6 um from the
+       wires.
+     - sign-off DRC (density) in run 4
