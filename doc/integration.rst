@@ -248,8 +248,8 @@ budgets below count from the rising clock edge at the clock's own pin.
      - inputs change up to 10 ns after a clock edge, outputs valid 10 ns
        before the next edge
 
-The slack at each pin in sign-off run 3 (the closing layout of ffa2264) is
-below, setup at the slow corner and hold at the fast one. The cell bus, packet
+The slack at each pin in sign-off run 3 (the closing layout of ffa2264,
+whose routed DEF runs 4 and 5 rebuilt unchanged) is below, setup at the slow corner and hold at the fast one. The cell bus, packet
 bus and pb_pa figures are the bus plan's, which agree with the run's reports.
 A hold of "met" lies above the run's worst hold slack of any path.
 
@@ -615,8 +615,7 @@ models have no check on ``pb_pa`` (see Open items). Against flat timing of
 the same layout the models are within 0.23 ns at each port check, and at most
 10 ps optimistic.
 
-The SDC files are those of ``constraints/`` less the line that sources the
-sign-off command's helpers, which neither mode calls.
+The SDC files are copies of the two mode files in ``constraints/``.
 
 Open items
 ----------
@@ -649,12 +648,6 @@ follows.
        the next ``cb_clk`` edge at the pin, so the ATM device must sample it
        with 0.26 ns less setup time than the budget gives. The typical and
        fast corners meet the budget.
-   * - DRC
-     - sign-off run 3 had not finished its DRC at landing; two of its six
-       rule sets had ended with no marker
-     - None on the board known so far. The fill can still change, so the
-       bond plan should take the bond pad centres from the pad list of the
-       released layout.
    * - ``pb_pa`` in the Liberty models
      - no check, because its capture clock returns through the
        ``pb_clk_out`` pad and a model can relate a check only to a clock pin

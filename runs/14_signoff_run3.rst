@@ -57,3 +57,8 @@ expected to be gone, but only the next whole run can show it. A second fill
 generator, with separate passes along each layer's routing direction, passed
 the density deck (Activ 36.5%, Metal1 to Metal5 43.7 to 53.9%) on the layout
 of 35736a2 while this run went on; it is not part of ffa2264.
+
+After the work had landed, run 3's density deck ended with 53 markers in
+ten rules (Activ, GatPoly, Metal1 and Metal2 under their global minimums,
+and 47 windows of 800 um under 25%). ``15_drc.rst`` has the figures and the
+fill that cleared them in runs 4 and 5.
