@@ -43,3 +43,6 @@ its setup miss is cb_clav. Run 3 is ``make signoff`` on ffa2264, whose DRC had n
 work landed; its WNS is the cb_clav output, and every register meets
 setup. ``11_pad_load.rst`` has the three attempts at
 the pad load of ``spi_miso`` and ``pb_clk_out``.
+``18_mutants.rst`` has the bench checks that now catch two of the four
+mutants that survived the sign-off bench, and why the other two cannot show
+at the pins.
