@@ -27,6 +27,9 @@ timing t4, 695f2ef    timing only      +0.157   0.00     +0.046   0        0    
 timing t6, fc5bafc    timing only      -0.263   -0.26    +0.038   0        0     \-          ``10_closure_timing.rst``
 pad pins              LVS and routing  \-       \-       \-       \-       0     \-          ``13_pad_pins.rst``
 signoff run 3         sign-off (DRC)   -0.263   -0.26    +0.038   0        \-    \-          ``14_signoff_run3.rst``
+fill DRC, 35736a2     DRC only         \-       \-       \-       \-       0     \-          ``15_drc.rst``
+signoff run 4         sign-off         -0.263   -0.26    +0.038   0        0     \-          ``17_signoff_run4.rst``
+signoff run 5         sign-off         -0.263   -0.26    +0.038   0        0     \-          ``17_signoff_run4.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -40,8 +43,14 @@ The timing runs t1 to t6 are sign-off runs of the timing, structure,
 crossing and equivalence checks on the layouts of ``10_closure_timing.rst``;
 t6 is the first with the pads timed at each corner's own core supply, and
 its setup miss is cb_clav. Run 3 is ``make signoff`` on ffa2264, whose DRC had not ended when the
-work landed; its WNS is the cb_clav output, and every register meets
-setup. ``11_pad_load.rst`` has the three attempts at
+work landed (its density deck later failed); its WNS is the cb_clav output,
+and every register meets setup. Runs 4 and 5 rebuilt the same routed DEF
+with the density fill and ran the whole command to its end: run 4 failed
+only on a stale DRC row of the pending list, and run 5 is the closing run.
+``signoff.csv`` holds the figures of run 5, written by the sign-off
+command's ``--record`` in ``make signoff``. ``15_drc.rst`` has the fill and
+its DRC, and ``16_cb_clav.rst`` the attempts
+at the cb_clav output budget. ``11_pad_load.rst`` has the three attempts at
 the pad load of ``spi_miso`` and ``pb_clk_out``.
 ``18_mutants.rst`` has the bench checks that now catch two of the four
 mutants that survived the sign-off bench, and why the other two cannot show

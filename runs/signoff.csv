@@ -1,0 +1,16 @@
+name,figure,value
+kwango,bench_cell_rate_mcps,3.7037
+kwango,cell_area_um2,697522
+kwango,core_area_um2,5.3504e+06
+kwango,die_area_um2,9.506e+06
+kwango,excepted_endpoints,22775
+kwango,exceptions,25
+kwango,hold_slack_ns,0.038441
+kwango,max_delays_ns,78.302
+kwango,multicycles,3
+kwango,period_ns,9.434
+kwango,power_mw,60.35
+kwango,setup_slack_ns,-0.262967
+kwango,synth_cells,20445
+kwango,timed_endpoints,48089
+kwango,wire_length_um,2.5496e+06
