@@ -54,14 +54,15 @@ Kwango-SAR is the receiving (PHY) side. Every signal is sampled, and
 A word is transferred at each rising edge at which ``cb_enb_n`` is low. A cell
 is 27 words:
 
-===== =============================== ==============================================
-word  bits 15 to 8                    bits 7 to 0
-===== =============================== ==============================================
-0     header byte 1                   header byte 2
-1     header byte 3                   header byte 4: bits 3 to 1 PTI, bit 0 CLP
-2     UDF: bits 10 to 0 connection index, bits 15 to 11 ignored
-3..26 payload bytes 0, 2, ... 46      payload bytes 1, 3, ... 47
-===== =============================== ==============================================
+===== ======================================== ==============================================
+word  bits 15 to 8                             bits 7 to 0
+===== ======================================== ==============================================
+0     header byte 1                            header byte 2
+1     header byte 3                            header byte 4: bits 3 to 1 PTI, bit 0 CLP
+2     UDF: bits 15 to 11 ignored, bits 10 to 8 UDF: connection index bits 7 to 0
+      connection index bits 10 to 8
+3..26 payload bytes 0, 2, ... 46               payload bytes 1, 3, ... 47
+===== ======================================== ==============================================
 
 ``cb_soc`` is high with word 0 and low with every other word. ``cb_prty`` makes
 the 17 bits ``cb_data`` and ``cb_prty`` odd. The sender may pause a cell by
@@ -80,18 +81,18 @@ FIFO is in reset, and until the core has initialised its tables after
 
 Input errors are handled cell by cell:
 
-============================================ =====================================================
-condition                                    result
-============================================ =====================================================
-parity error in any word of a cell           cell dropped, DROP_PARITY counts it
-``cb_soc`` before word 26 of a cell          the cut cell dropped, DROP_RUNT counts it; the new word is word 0 of the next cell
-word without ``cb_soc`` after word 26        word discarded, DROP_LONG counts it; the 27 words before it form a normal cell
-word without ``cb_soc`` while no cell is open word discarded, DROP_LONG counts it
-cell bus or core reset during a cell         the cut cell dropped, DROP_RUNT counts it if the core had taken part of it
-word after a reset or clear of the cell FIFO words discarded without a count up to the next ``cb_soc``
-word that finds the cell FIFO full           the word and the rest of its cell discarded without a count (the sender
-                                             did not keep to ``cb_clav``)
-============================================ =====================================================
+============================================== =====================================================
+condition                                      result
+============================================== =====================================================
+parity error in any word of a cell             cell dropped, DROP_PARITY counts it
+``cb_soc`` before word 26 of a cell            the cut cell dropped, DROP_RUNT counts it; the new word is word 0 of the next cell
+word without ``cb_soc`` after word 26          word discarded, DROP_LONG counts it; the 27 words before it form a normal cell
+word without ``cb_soc`` while no cell is open  word discarded, DROP_LONG counts it
+cell bus or core reset during a cell           the cut cell dropped, DROP_RUNT counts it if the core had taken part of it
+word after a reset or clear of the cell FIFO   words discarded without a count up to the next ``cb_soc``
+word that finds the cell FIFO full             the word and the rest of its cell discarded without a count (the sender
+                                               did not keep to ``cb_clav``)
+============================================== =====================================================
 
 A parity error in the word that carries ``cb_soc`` still starts a new cell,
 which is then dropped.

@@ -9,7 +9,7 @@ no. draw    change                                                          now
 === ======= =============================================================== ================================
 9   all     ``test_mode`` stuck at 0 at the select of ``u_scan_out_mux2``   caught by ``+test=resets``
 13  all     bit 2 of ``54 + words_owed`` inverted in ``cell_ingress``       caught by ``+test=overload``
-27  all     bit 9 of the address of context bank 0 inverted                survives, changes no pin
+27  all     bit 9 of the address of context bank 0 inverted                 survives, changes no pin
 105 control hold arm of ``access_busy`` in ``reassembly`` stuck at 0        survives, changes no pin
 === ======= =============================================================== ================================
 
