@@ -19,7 +19,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS)
 
-.PHONY: eco-source all ci route flow-timing signoff handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
+.PHONY: all ci route flow-timing signoff handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
 all: ci
 
 CI_TARGETS := function reset-x synth floorplan place check-floorplan check-constraints early equivalence
@@ -225,25 +225,7 @@ $(HANDOFF)/kwango_%.lib: $(HANDOFF)/kwango_%.spef $(HANDOFF)/final.def $(HANDOFF
 $(HANDOFF)/pad_list.rst: $(HANDOFF)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst doc/integration.rst
 	python3 scripts/pad_list.py $< --out $@
 
-# Release 1.1: read-and-clear counters and revision ID 4B530002, as an ECO
-# on the routed database of Release 1.0
-#
-# The patches in eco/ apply to a copy of the sources under build/, never to
-# the tree. The copy's design.json names the copied files from the
-# project's root, as the sign-off configuration of the ECO reads them.
-ECO := eco1
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb tests
-
-$(eval $(call stamp,eco_source,$(ECO_PATCHES) design.json $(shell find $(ECO_COPIED) -type f | sort)))
-eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+include flow/eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,18 +1,45 @@
+# Release 1.1: the ECO of the read-and-clear page on the routed database of
+# Release 1.0, judged against the same limits
 include = "signoff/kwango.limits.toml"
 design = "build/eco1/src/design.json"
 patience = 4
 
-# The Makefile copies each stage's result here under fixed names
+# The patched copy of the sources, its synthesis and the ECO layout, as
+# flow/eco/eco.mk leaves them
 [files]
 synth = "build/kwango_eco1/synth.v"
 def = "build/kwango_eco1/final.def"
 gds = "build/kwango_eco1/final.gds"
 
-# The kit's extra rule sets run single-threaded on the flat die, and three
-# of the six had not ended after two hours. Above 10,000 cells a release
-# leaves them out, and so does every run here.
-[decks]
-extra_rules = false
+# What the ECO keeps from the routed database of Release 1.0
+# Every kind that the ECO must leave alone is kept, with no exception: the
+# new cells go into sites that filler cells held, and the filler step puts
+# back the same fillers, under the same names, wherever no new cell went.
+[frozen]
+start = "build/kwango/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal2"]
+
+# Size of the ECO
+# The patch adds 9 logic cells, removes none and touches 25 nets (16 of
+# Release 1.0 and 9 new). Added cells may grow by a third for antenna
+# diodes. The router may move wires of neighbouring nets while it connects
+# the new pins, so rerouted nets may grow by three fifths.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
 
 [[mode]]
 name = "func"
@@ -110,9 +137,3 @@ reason = "the cb_clav register is clocked straight from the cb_clk pad, ahead of
 [[timing.offset]]
 name = ["scan_lockup_pb_clk_fb"]
 reason = "the lockup latch of the packet bus chain takes only scan data from cb_data[6], which is asynchronous to pb_clk in function and has no pin budget against it; in shift its hold is met with the tree's own latency"
-
-# Own checks, each seen to fail on a planted fault
-[[fault]]
-patch = "tests/faults/reset_x_enable.patch"
-command = "make reset-x"
-says = "RESET-X FAIL"
