@@ -141,6 +141,7 @@ $(RESULTS)/6_final.def: $(STAMPS)/route.sum $(RESULTS)/3_place.odb
 	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.v $(HANDOFF)/final.v
 
 include flow/finish.mk
+include flow/eco/eco.mk
 
 # Worst slack of the final layout as the flow's timer sees it, in each mode
 # at the slow and the fast corner, for the correlation with sign-off
@@ -174,58 +175,69 @@ own-checks: gds
 	exit $$status
 
 # Sign-off: every result from the committed files, the whole sign-off run
-# and the own checks
-signoff: gds
-	signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 8 --record > $(BUILD)/signoff_run.log 2>&1; \
-	    status=$$?; tail -40 $(BUILD)/signoff_run.log; \
+# of Release 1.0 and of its ECO, Release 1.1, side by side, and the own
+# checks of both layouts. The two runs write their own rows of the record.
+signoff:
+	$(MAKE) --no-print-directory -j 2 gds eco-gds
+	signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 7 --record > $(BUILD)/signoff_run.log 2>&1 & \
+	    release_1_0=$$!; \
+	    signoff run signoff/kwango_$(ECO).toml --out $(BUILD)/signoff/kwango_$(ECO) -j 7 --record \
+	        > $(BUILD)/signoff_$(ECO).log 2>&1 & \
+	    release_1_1=$$!; \
+	    status=0; wait $$release_1_0 || status=1; wait $$release_1_1 || status=1; \
+	    tail -40 $(BUILD)/signoff_run.log; tail -40 $(BUILD)/signoff_$(ECO).log; \
 	    $(MAKE) --no-print-directory own-checks reset-x || status=1; \
+	    $(MAKE) --no-print-directory eco-own-checks eco-timing || status=1; \
 	    exit $$status
 
 # Hand-off views for chip integration, not part of CI
+# They are built from the ECO's layout, Release 1.1. RELEASE=1.0 builds them
+# from the routed database of Release 1.0 instead, in its own folder.
+RELEASE ?= 1.1
+VIEWS := $(if $(filter 1.0,$(RELEASE)),$(HANDOFF),$(ECO_FILES))
 # Netlists, SPEF and GDS are built and never committed. The SPEF comes from
 # OpenROAD's extraction with the flow's rules, as in the sign-off run, and
 # the timing models read it one corner a session.
 NUM_CORES ?= 8
-HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF_WORK := $(VIEWS)/work
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/kwango_$(corner).spef)
-HANDOFF_LIBERTY := $(foreach corner,$(SIGNOFF_CORNERS),$(HANDOFF)/kwango_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF)/final.gds $(HANDOFF)/kwango_pg.v $(HANDOFF)/kwango.v $(HANDOFF_SPEF) \
-    $(HANDOFF)/kwango_func.sdc $(HANDOFF)/kwango_shift.sdc $(HANDOFF)/kwango.lef $(HANDOFF_LIBERTY) \
-    $(HANDOFF)/pad_list.rst
+HANDOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/kwango_$(corner).spef)
+HANDOFF_LIBERTY := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS)/kwango_$(corner).lib)
+HANDOFF_VIEWS := $(VIEWS)/final.gds $(VIEWS)/kwango_pg.v $(VIEWS)/kwango.v $(HANDOFF_SPEF) \
+    $(VIEWS)/kwango_func.sdc $(VIEWS)/kwango_shift.sdc $(VIEWS)/kwango.lef $(HANDOFF_LIBERTY) \
+    $(VIEWS)/pad_list.rst
 
 handoff: $(HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "hand-off view missing or empty: $$view"; exit 1; }; done
-	@cmp -s doc/pad_list.rst $(HANDOFF)/pad_list.rst \
-	    || { echo "doc/pad_list.rst differs from the pad list of this layout, $(HANDOFF)/pad_list.rst"; exit 1; }
+	@cmp -s doc/pad_list.rst $(VIEWS)/pad_list.rst \
+	    || { echo "doc/pad_list.rst differs from the pad list of this layout, $(VIEWS)/pad_list.rst"; exit 1; }
 	@ls -l $^
 
-$(HANDOFF)/kwango_pg.v $(HANDOFF)/kwango.v $(HANDOFF)/kwango.lef &: $(HANDOFF)/final.def scripts/write_views.tcl
+$(VIEWS)/kwango_pg.v $(VIEWS)/kwango.v $(VIEWS)/kwango.lef &: $(VIEWS)/final.def scripts/write_views.tcl
 	mkdir -p $(HANDOFF_WORK)
-	DEF=$< OUT=$(HANDOFF) $(call layout_script,scripts/write_views.tcl,$(HANDOFF_WORK)/write_views.log)
+	DEF=$< OUT=$(VIEWS) $(call layout_script,scripts/write_views.tcl,$(HANDOFF_WORK)/write_views.log)
 
-$(HANDOFF_SPEF) &: $(HANDOFF)/final.def scripts/extract_spef.tcl
+$(HANDOFF_SPEF) &: $(VIEWS)/final.def scripts/extract_spef.tcl
 	mkdir -p $(HANDOFF_WORK)
-	DEF=$< OUT=$(HANDOFF) openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/extract_spef.tcl \
+	DEF=$< OUT=$(VIEWS) openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/extract_spef.tcl \
 	    > $(HANDOFF_WORK)/extract_spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract_spef.log; exit 1; }
 
 # The delivered constraints leave out the line that sources the sign-off
 # command's helpers. Neither mode calls them, and integration has no copy of
 # that file.
-$(HANDOFF)/kwango_%.sdc: constraints/kwango_%.sdc
+$(VIEWS)/kwango_%.sdc: constraints/kwango_%.sdc
 	mkdir -p $(@D)
 	grep -v '^source /opt/signoff/sdc.tcl' $< > $@
 
-$(HANDOFF)/kwango_%.lib: $(HANDOFF)/kwango_%.spef $(HANDOFF)/final.def $(HANDOFF)/kwango_func.sdc \
+$(VIEWS)/kwango_%.lib: $(VIEWS)/kwango_%.spef $(VIEWS)/final.def $(VIEWS)/kwango_func.sdc \
     scripts/timing_model.tcl views/bondpad_70x70.lib
 	mkdir -p $(HANDOFF_WORK)
-	DEF=$(HANDOFF)/final.def SDC=$(HANDOFF)/kwango_func.sdc SPEF=$< CORNER=$* LIB=$@ WORK=$(HANDOFF_WORK) \
+	DEF=$(VIEWS)/final.def SDC=$(VIEWS)/kwango_func.sdc SPEF=$< CORNER=$* LIB=$@ WORK=$(HANDOFF_WORK) \
 	    $(call layout_script,scripts/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
 
-$(HANDOFF)/pad_list.rst: $(HANDOFF)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst doc/integration.rst
+$(VIEWS)/pad_list.rst: $(VIEWS)/final.def scripts/pad_list.py doc/interface.rst doc/plan.rst doc/integration.rst
 	python3 scripts/pad_list.py $< --out $@
 
-include flow/eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
