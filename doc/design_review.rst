@@ -280,3 +280,105 @@ it.
        fill adds narrow shapes along the routing tracks, 0.6 um from the
        wires.
      - sign-off DRC (density) in run 4
+
+Read and clear of Release 1.1
+-----------------------------
+
+These rows come from working cases through the RTL change of Release 1.1,
+the read-and-clear page at 20 to 2F and ID 4B530002, against the interface
+specification. The change is made as an ECO on the routed Release 1.0
+database, so some rows are faults that a netlist patch can have and the RTL
+has not. Tests are runs of the ECO testbench, which adds ``+test=read_clear``
+to the top-level testbench. No result of that run is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A read of 20 to 2F lands in the core cycle of its counter's own
+       event, and the event is lost, or counted both in the value read and
+       in the new value.
+     - serious
+     - The clear loads the counter with that cycle's event, as a clearing
+       write does, and the value read holds every earlier event.
+     - ``+test=read_clear``, sustained workload with a read and clear of
+       every counter at random times. For each counter the values read plus
+       its final value must equal the model's count, and reads in the cycle
+       of the counter's own event are counted and must occur.
+   * - E2
+     - Each counter's clock gate is opened only by its event or its clear.
+       A netlist patch that adds the read clear to the register inputs but
+       not to the gate enable leaves an idle counter uncleared, and the next
+       read returns the old count again.
+     - blocking
+     - The read clear joins the write clear ahead of both the register
+       inputs and the gate enable.
+     - ``+test=read_clear``, an idle counter read and cleared reads 0
+       afterwards
+   * - E3
+     - A decode that clears on reads of 10 to 1F, or acts on writes to 20 to
+       2F, breaks software written for Release 1.0, and an unchanged ID
+       hides the revision.
+     - serious
+     - Reads clear only at 20 to 2F, and writes only at 10 to 1F. A write to
+       20 to 2F matches no decode. ID reads 4B530002.
+     - ``+test=read_clear``, reads of 10 to 1F keep the value, a write to 20
+       to 2F changes nothing, ID reads 4B530002
+   * - E4
+     - The first SPI access after ``rst_n`` or a soft reset is lost or
+       repeated (as in R2 and S1). When that access is a read and clear, a
+       count is lost or the counter is left uncleared.
+     - serious
+     - None beyond R2 and S1. The register file and the core end of the SPI
+       handshake are reset by ``rst_n`` only, and the counters are kept
+       through the soft resets.
+     - ``+test=read_clear``, a read and clear as the first access after
+       ``rst_n`` and after each soft reset
+   * - E5
+     - A read of 20 to 2F ends after its command byte, before its data bits
+       are out. The counter is cleared and its value is lost.
+     - minor
+     - None in the chip, because the command is handed over at its last
+       bit. The interface specification states that such a read has cleared
+       the counter and that software must not cut it short.
+     - ``+test=read_clear``, a read of 20 to 2F cut short after the command,
+       then the counter found cleared
+   * - E6
+     - A read and clear while the counter's low half is FFFF. If a netlist
+       patch clears the count but not the registered ``low_full`` flag, the
+       next event also steps the upper half, and the counter reads 00010001.
+     - serious
+     - The RTL clear resets ``low_full`` with the count, as the clearing
+       write does, and the netlist patch must do the same.
+     - Not covered. ``+test=read_clear`` reaches this state only if a random
+       read lands while the low half is FFFF. A directed case (bring
+       DROP_LONG to xxxxFFFF with words outside cells, read and clear, one
+       more word, expect 1) or an equivalence check of the patched netlist
+       against the patched RTL would cover it.
+   * - E7
+     - The SPI side loads the read data at the edge that samples the last
+       turnaround bit and sends 0 if the core's acknowledge is not back. With
+       ``core_clk`` below about two thirds of ``spi_sclk`` (four core cycles
+       against six SPI periods) a read of 20 to 2F returns 0 and has cleared
+       the counter. Release 1.0 returned 0 there too but lost no count.
+     - minor
+     - None. The specified clocks (106 MHz against at most 20 MHz) leave the
+       acknowledge about six times the time it needs, and a system that
+       slows ``core_clk`` below that must not use read and clear.
+     - Not covered. The testbench runs the specified clocks.
+   * - E8
+     - A netlist patch that decodes the page from fewer than all of address
+       bits 6 to 4 also clears a counter on reads of unused addresses that
+       alias the page (30 to 3F or 60 to 6F, for example).
+     - minor
+     - The RTL compares all three page bits, and the netlist patch must do
+       the same.
+     - Not covered by the checks listed for ``+test=read_clear``. A read of
+       each unused address followed by reads of 10 to 1F, or the equivalence
+       check of E6, would cover it.

@@ -379,7 +379,7 @@ section Registers, has the rest).
      - use at bring-up
    * - 00
      - ID
-     - reads 4B530001
+     - reads 4B530002 (Release 1.0 reads 4B530001)
    * - 02
      - STATUS
      - bit 0 INIT_DONE, bit 1 CELL_PORT_OPEN, bit 2 PACKET_PORT_OPEN, bit 3
@@ -403,8 +403,10 @@ bits 4 and 3. Bits 2 to 0 are reserved and should be written as 0. After
 
 The bring-up goes as follows:
 
-1. Read ID (command 80) and check for 4B530001. This proves the SPI wiring
-   and can be done while the tables are still being cleared.
+1. Read ID (command 80) and check for 4B530002, or 4B530001 on a Release 1.0
+   chip. This proves the SPI wiring, tells software whether the
+   read-and-clear page at 20 to 2F is there, and can be done while the
+   tables are still being cleared.
 2. Read STATUS (command 82) until INIT_DONE is 1.
 3. If desired, write MAX_CELLS (command 03). A value of 0B drops frames longer
    than the 12 cells of the workload envelope as oversize before they fill the
@@ -435,8 +437,58 @@ To check an entry, write TABLE_ADDR and then TABLE_CMD with READ (09
 To take a connection out of service, write its entry with ENABLE 0 and then
 write TABLE_CMD with CLOSE (09 00000004). A CLOSE waits until the core is
 between two cells, so software reads TABLE_CMD (command 89) until BUSY is 0
-before the next command. The counters at 10 to 1F can be read at any time
-after reset, and a write to one clears it.
+before the next command. The counters can be read at any time after reset
+(see Counters).
+
+Counters
+--------
+
+The 16 event counters are 32 bits wide, count from 0 after ``rst_n``, wrap at
+the top and are kept through the soft resets. Each is read at 10 to 1F, and
+from Release 1.1 also at 20 to 2F, where the read clears it (the interface
+specification, section Registers, lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - transfer
+     - address
+     - command
+     - effect
+   * - read
+     - 10 to 1F
+     - 90 to 9F
+     - returns the count and leaves it
+   * - write
+     - 10 to 1F
+     - 10 to 1F
+     - clears the counter, whatever the data
+   * - read and clear
+     - 20 to 2F
+     - A0 to AF
+     - returns the count and clears the counter in the same core cycle
+       (added in Release 1.1)
+
+Software that keeps running totals uses read and clear on a Release 1.1
+chip. It reads counter 10 + n at 20 + n (DROP_CRC, for example, with command
+A8) and adds the value to its total. An event in the cycle of the clear
+counts in the next value, so the totals miss no event and count none twice.
+On a Release 1.0 chip (ID 4B530001) software reads the counter and then
+writes it to clear it, and the events between the read and the write are
+lost. A read of 20 to 2F on Release 1.0 returns 0 and clears nothing, so
+software reads ID first and chooses the method from it.
+
+A read of 20 to 2F clears the counter once its command byte is in, so
+software must always complete the 48 bits of such a read. A transfer cut
+short after the command byte, or a driver that aborts it on a timeout, loses
+the count. A failed read and clear cannot be repeated to recover the value,
+because the second read returns only the events since the first.
+
+A counter steps at most once a core cycle, so it cannot wrap in less than
+40 s (2^32 cycles at 106 MHz). CELLS_ACCEPTED at the full cell rate wraps
+after about 19 minutes. Reading every counter more often than every 40 s
+keeps the totals exact.
 
 Workload envelope
 -----------------

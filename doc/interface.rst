@@ -246,11 +246,12 @@ Registers
 ---------
 
 Registers are 32 bits wide; bits not listed read 0 and are ignored on write.
+Addresses not listed read 0, and a write to them is ignored.
 
 ======= =============== ====== ========== ===================================================
 address name            access reset      contents
 ======= =============== ====== ========== ===================================================
-00      ID              R      4B530001   fixed identifier
+00      ID              R      4B530002   fixed identifier of the revision
 01      CONTROL         RW     0          soft resets: bit 0 CB, bit 1 PB, bit 2 DP
 02      STATUS          R      \-         bit 0 INIT_DONE, bit 1 CELL_PORT_OPEN,
                                           bit 2 PACKET_PORT_OPEN, bit 3 TABLE_BUSY
@@ -263,8 +264,16 @@ address name            access reset      contents
 08      TABLE_DATA_HI   RW     0          data bits 63 to 32 (context only)
 09      TABLE_CMD       W/R    0          write: bit 0 READ, bit 1 WRITE, bit 2 CLOSE;
                                           read: bit 0 BUSY
-10..1F  counters        R/W    0          32 bits each, wrap at the top; a write clears one
+10..1F  counters        R/W    0          32 bits each, wrap at the top; a write clears one,
+                                          a read does not
+20..2F  read and clear  R      0          counters 10 to 1F again; a read clears the counter
+                                          (added in Release 1.1)
 ======= =============== ====== ========== ===================================================
+
+ID. Release 1.1 reads 4B530002, so software can tell it from Release 1.0,
+which reads 4B530001. Release 1.0 has no page at 20 to 2F. There a read
+returns 0 and clears nothing, and a write is ignored, as at any address not
+listed.
 
 CONTROL. Writing 1 to a bit starts that soft reset, which lasts 32 core clock
 cycles and then ends by itself; the bit reads 1 while it lasts. Writing 0
@@ -275,28 +284,44 @@ soft reset has finished. CELL_PORT_OPEN and PACKET_PORT_OPEN are 1 while the
 cell FIFO and the packet FIFO are open on both sides. TABLE_BUSY is 1 from a
 TABLE_CMD write until the command is done.
 
-Counters:
+Counters, with the read-and-clear address of each (added in Release 1.1):
 
-======= ================= ==========================================
-address name              counts
-======= ================= ==========================================
-10      CELLS_ACCEPTED    user cells stored in a frame
-11      FRAMES_QUEUED     good frames put in the completion queue
-12      FRAMES_SENT       frames handed whole to the packet FIFO
-13      DROP_PARITY       cells with a parity error
-14      DROP_RUNT         cells cut short
-15      DROP_LONG         words discarded outside a cell
-16      DROP_OAM          OAM, RM and reserved cells
-17      DROP_DISABLED     cells of disabled connections
-18      DROP_CRC          frames with a bad CRC
-19      DROP_ZERO         frames with length 0
-1A      DROP_CPI          frames with CPI not 0
-1B      DROP_LENGTH       frames whose length does not fit the cell count
-1C      DROP_OVERSIZE     frames over MAX_CELLS + 1 cells
-1D      DROP_NO_BLOCK     frames that found no free block
-1E      DROP_CQ_FULL      good frames that found the completion queue full
-1F      FRAMES_ABORTED    frames cut by a packet bus reset while read
-======= ================= ==========================================
+======= ============== ================= ==========================================
+address read and clear name              counts
+======= ============== ================= ==========================================
+10      20             CELLS_ACCEPTED    user cells stored in a frame
+11      21             FRAMES_QUEUED     good frames put in the completion queue
+12      22             FRAMES_SENT       frames handed whole to the packet FIFO
+13      23             DROP_PARITY       cells with a parity error
+14      24             DROP_RUNT         cells cut short
+15      25             DROP_LONG         words discarded outside a cell
+16      26             DROP_OAM          OAM, RM and reserved cells
+17      27             DROP_DISABLED     cells of disabled connections
+18      28             DROP_CRC          frames with a bad CRC
+19      29             DROP_ZERO         frames with length 0
+1A      2A             DROP_CPI          frames with CPI not 0
+1B      2B             DROP_LENGTH       frames whose length does not fit the cell count
+1C      2C             DROP_OVERSIZE     frames over MAX_CELLS + 1 cells
+1D      2D             DROP_NO_BLOCK     frames that found no free block
+1E      2E             DROP_CQ_FULL      good frames that found the completion queue full
+1F      2F             FRAMES_ABORTED    frames cut by a packet bus reset while read
+======= ============== ================= ==========================================
+
+A write to a counter clears it. An event of that counter in the core cycle of
+the clear counts 1 in the new value.
+
+Read and clear (added in Release 1.1). Address 20 + n reads counter 10 + n.
+The read returns the same value as at 10 + n, the counter's value at the
+command's last bit, and clears the counter in the core cycle in which that
+value is taken. An event in that cycle counts 1 in the new value, as for a
+clearing write, so no event is lost or counted twice between two reads. A write to 20 to 2F is ignored, and reads of 10 to 1F
+leave the counter as it is.
+
+A read of 20 to 2F clears its counter once the command's last bit has been
+sampled, whether or not the transfer goes on. A read that ends before its 32
+data bits are out has still cleared the counter, and the value it would have
+returned is lost, so software must not cut such a read short. A transfer that
+ends before the command's last bit has no effect.
 
 Tables
 ------
@@ -371,6 +396,12 @@ payload write and payload read              the write of a cell and the reads of
                                             a block: a block is read only after its frame was queued
 context write-back and the next cell's read the next cell sees the context as the cell before it left it
 completion queue full with a frame leaving  the leaving frame's entry is free for the new one in the same cycle
+counter clear and that counter's event      the event counts 1 in the new value, for a write to 10 to 1F and
+                                            for a read of 20 to 2F (added in Release 1.1); the value read
+                                            holds every event before that cycle
+read of 20 to 2F and a soft reset           the counters are kept through the soft resets, so the read
+                                            returns and clears the counter as at any other time (added in
+                                            Release 1.1)
 =========================================== ==================================================================
 
 Resets
