@@ -356,11 +356,11 @@ to the top-level testbench. No result of that run is recorded here.
      - serious
      - The RTL clear resets ``low_full`` with the count, as the clearing
        write does, and the netlist patch must do the same.
-     - Not covered. ``+test=read_clear`` reaches this state only if a random
-       read lands while the low half is FFFF. A directed case (bring
-       DROP_LONG to xxxxFFFF with words outside cells, read and clear, one
-       more word, expect 1) or an equivalence check of the patched netlist
-       against the patched RTL would cover it.
+     - Sign-off equiv of the ECO layout against the synthesis of the
+       patched RTL, which proves the next state of every ``count`` and
+       ``low_full`` register, and sign-off rtl against the patched RTL.
+       ``+test=read_clear`` reaches this state only if a random read lands
+       while the low half is FFFF.
    * - E7
      - The SPI side loads the read data at the edge that samples the last
        turnaround bit and sends 0 if the core's acknowledge is not back. With
@@ -379,6 +379,5 @@ to the top-level testbench. No result of that run is recorded here.
      - minor
      - The RTL compares all three page bits, and the netlist patch must do
        the same.
-     - Not covered by the checks listed for ``+test=read_clear``. A read of
-       each unused address followed by reads of 10 to 1F, or the equivalence
-       check of E6, would cover it.
+     - Sign-off equiv and rtl of the ECO layout, as for E6, since the
+       patched RTL compares all three page bits.

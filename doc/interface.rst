@@ -314,8 +314,9 @@ Read and clear (added in Release 1.1). Address 20 + n reads counter 10 + n.
 The read returns the same value as at 10 + n, the counter's value at the
 command's last bit, and clears the counter in the core cycle in which that
 value is taken. An event in that cycle counts 1 in the new value, as for a
-clearing write, so no event is lost or counted twice between two reads. A write to 20 to 2F is ignored, and reads of 10 to 1F
-leave the counter as it is.
+clearing write, so no event is lost or counted twice between two reads. A
+write to 20 to 2F is ignored, and reads of 10 to 1F leave the counter as it
+is.
 
 A read of 20 to 2F clears its counter once the command's last bit has been
 sampled, whether or not the transfer goes on. A read that ends before its 32
