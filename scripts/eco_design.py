@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the design.json of a patched source copy: every source, bench and
-model file is taken from the copy, named from the project's root."""
+model file is taken from the copy, named from the project's root, and the
+bench gets the run that the ECO's bench patch adds."""
 import json
 import os
 import sys
@@ -19,5 +20,8 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+
+# The bench patch adds one run
+design["bench"]["plusargs"].append("+test=read_clear")
 json.dump(design, sys.stdout, indent=2)
 print()
