@@ -175,19 +175,19 @@ own-checks: gds
 	exit $$status
 
 # Sign-off: every result from the committed files, the whole sign-off run
-# of Release 1.0 and of its ECO, Release 1.1, side by side, and the own
-# checks of both layouts. The two runs write their own rows of the record.
+# of the ECO (Release 1.1) and of Release 1.0, and the own checks of both
+# layouts. The two runs go one after the other, because one run alone peaks
+# at over 20 GB.
 signoff:
-	$(MAKE) --no-print-directory -j 2 gds eco-gds
-	signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 7 --record > $(BUILD)/signoff_run.log 2>&1 & \
-	    release_1_0=$$!; \
-	    signoff run signoff/kwango_$(ECO).toml --out $(BUILD)/signoff/kwango_$(ECO) -j 7 --record \
-	        > $(BUILD)/signoff_$(ECO).log 2>&1 & \
-	    release_1_1=$$!; \
-	    status=0; wait $$release_1_0 || status=1; wait $$release_1_1 || status=1; \
-	    tail -40 $(BUILD)/signoff_run.log; tail -40 $(BUILD)/signoff_$(ECO).log; \
-	    $(MAKE) --no-print-directory own-checks reset-x || status=1; \
-	    $(MAKE) --no-print-directory eco-own-checks eco-timing || status=1; \
+	$(MAKE) --no-print-directory -j 2 gds eco-synth eco-gds
+	status=0; \
+	    signoff run signoff/kwango_$(ECO).toml --out $(BUILD)/signoff/kwango_$(ECO) -j 8 --record \
+	        > $(BUILD)/signoff_$(ECO).log 2>&1 || status=1; \
+	    tail -40 $(BUILD)/signoff_$(ECO).log; \
+	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	    signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 8 --record > $(BUILD)/signoff_run.log 2>&1 || status=1; \
+	    tail -40 $(BUILD)/signoff_run.log; \
+	    $(MAKE) --no-print-directory own-checks reset-x eco-timing || status=1; \
 	    exit $$status
 
 # Hand-off views for chip integration, not part of CI
