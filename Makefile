@@ -177,8 +177,11 @@ own-checks: gds
 # Sign-off: every result from the committed files, the whole sign-off run
 # of the ECO (Release 1.1) and of Release 1.0, and the own checks of both
 # layouts. The two runs go one after the other, because one run alone peaks
-# at over 20 GB.
+# at over 20 GB. The routed database comes first, since its floorplan step
+# clears the results folder that the seal ring is written to; the two fills
+# then run side by side.
 signoff:
+	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory -j 2 gds eco-synth eco-gds
 	status=0; \
 	    signoff run signoff/kwango_$(ECO).toml --out $(BUILD)/signoff/kwango_$(ECO) -j 8 --record \
