@@ -289,7 +289,8 @@ the read-and-clear page at 20 to 2F and ID 4B530002, against the interface
 specification. The change is made as an ECO on the routed Release 1.0
 database, so some rows are faults that a netlist patch can have and the RTL
 has not. Tests are runs of the ECO testbench, which adds ``+test=read_clear``
-to the top-level testbench. No result of that run is recorded here.
+to the top-level testbench, and the sign-off checks of the ECO layout. Their
+results are in the ECO's run record (``runs/19_eco_read_clear.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +318,14 @@ to the top-level testbench. No result of that run is recorded here.
        not to the gate enable leaves an idle counter uncleared, and the next
        read returns the old count again.
      - blocking
-     - The read clear joins the write clear ahead of both the register
-       inputs and the gate enable.
+     - In the RTL the read clear joins the write clear in each counter's
+       clear term, which feeds both. The netlist patch changes the page
+       decode and the write strobe ahead of every clear term, so both see
+       it too.
      - ``+test=read_clear``, an idle counter read and cleared reads 0
-       afterwards
+       afterwards (an RTL patch of the register inputs alone failed it, and
+       the sum check too); sign-off equiv of the ECO layout, which proves
+       every clock gate's enable
    * - E3
      - A decode that clears on reads of 10 to 1F, or acts on writes to 20 to
        2F, breaks software written for Release 1.0, and an unchanged ID
