@@ -11,6 +11,13 @@ synth = "build/kwango_eco1/synth.v"
 def = "build/kwango_eco1/final.def"
 gds = "build/kwango_eco1/final.gds"
 
+# The kit's extra rule sets run single-threaded on the flat die, and three
+# of the six had not ended after two hours on Release 1.0's layout, which
+# the ECO keeps. Above 10,000 cells a release leaves them out, and so does
+# every run here.
+[decks]
+extra_rules = false
+
 # What the ECO keeps from the routed database of Release 1.0
 # Every kind that the ECO must leave alone is kept, with no exception: the
 # new cells go into sites that filler cells held, and the filler step puts
