@@ -617,8 +617,13 @@ netlist, and again after the lockup latch was added. The longest chains take
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views from the routed design in
-``build/kwango/``.
+``make handoff`` collects the hand-off views of Release 1.1 from the ECO's
+layout in ``build/kwango_eco1/``, and ``make handoff RELEASE=1.0`` those of
+Release 1.0 in ``build/kwango/``. The two releases have the same pads, LEF
+abstract, constraints and pad list. Release 1.1's netlist has the nine
+cells of the ECO, and its timing models differ from Release 1.0's by at
+most 6 ps in any table entry (slow corner), because the ECO loads the SPI
+command bits and reroutes a few nets.
 
 .. list-table::
    :header-rows: 1
