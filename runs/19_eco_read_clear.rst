@@ -5,9 +5,9 @@ Release 1.1 adds a read-and-clear page at 20 to 2F and reads ID 4B530002
 (interface specification, section Registers). It is made as an ECO on the
 routed database of Release 1.0, whose RTL and scripts stay as they are. The
 RTL, model and bench changes are patches in ``eco/``, which ``make`` applies
-to a copy under ``build/eco1/src``. The figures below come from the
-development runs of a8a59da to c9547f5 on the layout that sign-off run 6
-rebuilt, unless a row names run 6.
+to a copy under ``build/eco1/src``. The figures below come from sign-off
+run 6 (see the last section), whose ECO layout is the same, byte for byte,
+as that of the development runs of a8a59da to c9547f5.
 
 The netlist patch
 -----------------
@@ -164,15 +164,77 @@ own cycle dropped (7 errors, CELLS_ACCEPTED one short); and with the RTL
 patch left out (20 errors). On the patched copy, mutants caught 29 of 30
 and 19 of 20 (survivors 27 and 105, as in Release 1.0) and coverage passed.
 
+Sign-off run 6
+--------------
+
+Run 6 is ``make signoff`` from a clean clone of 28931cc. Before its
+sign-off command began, the clone was moved on to d8ee4af, which puts back
+the ECO configuration's ``[decks]`` table (the kit's extra DRC rule sets
+left out, as in Release 1.0's configuration) and changes documents; a trial
+run of the ECO without that table had started all six extra sets. Run 6
+rebuilt Release 1.0's routed DEF, the same as run 5's, and the ECO's, the
+same as in development. The two fills ran side by side (26 minutes), then
+the ECO's sign-off run (103 minutes, DRC the long pole) and its own checks.
+Release 1.0's sign-off run came next and had not ended when this record was
+written. The ECO's run::
+
+    PASS  lock, design, size, structure, equiv, frozen, bench, antenna,
+          placement, grid, crossings, rtl, parasitics, routing, coverage,
+          corners, gatesim, power, clocks, constrained, sdc, exceptions,
+          macros, ir, mutants, lvs, drc, goals
+    N/A   rebuilt, levels, faults, record (15 figures written)
+    OPEN  electrical   capacitance of u_pad_pb_clk_out/pad 1.039e+04 fF and
+                       u_pad_spi_miso/pad 1.035e+04 fF (at most 1e+04)
+    OPEN  slack        output_setup/func/slow_1p08V_125C: -0.26297 ns,
+                       u_core.u_ingress.cb_clav$_DFF_PN0_/Q to cb_clav
+    SIGNOFF OPEN kwango_eco1 (not signed off): 28 passed; open: slack, electrical
+
+================================ ===============================================
+figure                           value
+================================ ===============================================
+setup, registers                 +0.081 ns (cb_data[2] to data_q[2], func, slow)
+setup, outputs                   -0.263 ns (cb_clav, func, slow)
+hold                             +0.038 ns (func and shift, fast)
+static drop                      VDD 1.79 mV (0.15%), VSS 1.21 mV (0.10%)
+power                            60.35 mW
+workload on the final netlist    3.7037 Mcell/s
+bench                            7 runs pass, 37 s of simulation together
+gate simulation                  14 of 14 (7 runs on the synthesis and on the
+                                 final netlist, from four starts each)
+mutants                          29 of 30 and 19 of 20 (survivors 27 and 105)
+coverage                         lines 99.6%, branches 99.3%
+LVS                              28 of 28 items, 619,906 instances compared
+DRC                              no counted marker (main rules and density);
+                                 1,292 Pad.fR markers inside the kit's pads
+                                 noted, not counted
+frozen                           0 changes in each kept kind
+goals                            cells moved 0, added 9, removed 0, nets
+                                 rerouted 31
+================================ ===============================================
+
+Own checks of the ECO layout (``make eco-own-checks``): the clock report
+passes in both modes at the three corners (core clock insertion 1.755 ns
+slow and 0.758 ns fast, skew 0.397 and 0.166 ns), the TopMetal2 spacing
+check passes (439 polygons), the scan flush passes all eight chains and the
+four-state reset check of the patched RTL passes. ``scripts/eco_timing.py``
+against run 5's timing tables passes with the figures of the table above.
+``make handoff`` built every view of Release 1.1 from run 6's ECO layout in
+71 s, and its pad list equals ``doc/pad_list.rst``.
+
 Open and unchecked
 ------------------
 
 - Reads are placed on event cycles for CELLS_ACCEPTED and FRAMES_QUEUED
   only. The other counters rest on random reads and the sum check, and
   DROP_NO_BLOCK and FRAMES_ABORTED never count in the run.
-- The seven runs took 40 to 44 s together on a loaded machine, against the
-  bench's 40 s aim (Release 1.0's six took 26 s on a quiet one).
+- The seven runs took 37 s together in run 6, and 40 to 44 s on a more
+  loaded machine during development, against the bench's 40 s aim.
 - The ECO keeps Release 1.0's two listed misses, the pad load of
   ``spi_miso`` and ``pb_clk_out`` and the ``cb_clav`` output budget, with
   the same figures. They stand in ``signoff/pending`` under ``kwango_eco1``.
 - The ECO's bench is not in CI (see the README).
+- Release 1.0's sign-off run in run 6 had not ended when this was written.
+  Its figures are run 5's, on the same routed DEF.
+- The 20 ps margin for endpoints outside the patch's fan-out was set from
+  this ECO's own changes (largest 18 ps), not from a separate measure of
+  the extraction's noise.

@@ -30,6 +30,9 @@ signoff run 3         sign-off (DRC)   -0.263   -0.26    +0.038   0        \-   
 fill DRC, 35736a2     DRC only         \-       \-       \-       \-       0     \-          ``15_drc.rst``
 signoff run 4         sign-off         -0.263   -0.26    +0.038   0        0     \-          ``17_signoff_run4.rst``
 signoff run 5         sign-off         -0.263   -0.26    +0.038   0        0     \-          ``17_signoff_run4.rst``
+ECO of Release 1.1    ECO, GDS         -0.263   -0.26    +0.038   \-       0     \-          ``19_eco_read_clear.rst``
+signoff run 6, ECO    sign-off         -0.263   -0.26    +0.038   \-       0     \-          ``19_eco_read_clear.rst``
+signoff run 6, 1.0    rebuilt, GDS     \-       \-       \-       0        \-    \-          ``19_eco_read_clear.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -55,3 +58,18 @@ the pad load of ``spi_miso`` and ``pb_clk_out``.
 ``18_mutants.rst`` has the bench checks that now catch two of the four
 mutants that survived the sign-off bench, and why the other two cannot show
 at the pins.
+
+The ECO of Release 1.1 (``19_eco_read_clear.rst``) works on the routed
+database of Release 1.0 and adds nine cells; its row gives the sign-off
+timing run of the ECO's configuration, with no global route of its own, and
+the router's violations after its incremental detailed route. Run 6 is
+``make signoff`` from a clean clone of 28931cc, which the clone followed to
+d8ee4af before the sign-off command began (that commit puts back the
+ECO configuration's table that leaves out the extra DRC rule sets, and
+changes documents). It rebuilt Release 1.0's routed DEF, the same as in runs
+3 to 5, made the ECO, and ran the sign-off command on the ECO's
+configuration and then on Release 1.0's. Release 1.0's sign-off run had not
+ended when this was written, so its row has no figures of its own; its
+routed DEF is the same, byte for byte, as run 5's. ``signoff.csv`` holds
+the figures that run 6 recorded for the ECO, beside run 5's for Release
+1.0.

@@ -14,3 +14,18 @@ kwango,setup_slack_ns,-0.262967
 kwango,synth_cells,20445
 kwango,timed_endpoints,48089
 kwango,wire_length_um,2.5496e+06
+kwango_eco1,bench_cell_rate_mcps,3.7037
+kwango_eco1,cell_area_um2,697611
+kwango_eco1,core_area_um2,5.3504e+06
+kwango_eco1,die_area_um2,9.506e+06
+kwango_eco1,excepted_endpoints,22775
+kwango_eco1,exceptions,25
+kwango_eco1,hold_slack_ns,0.038441
+kwango_eco1,max_delays_ns,78.302
+kwango_eco1,multicycles,3
+kwango_eco1,period_ns,9.434
+kwango_eco1,power_mw,60.3502
+kwango_eco1,setup_slack_ns,-0.262967
+kwango_eco1,synth_cells,20508
+kwango_eco1,timed_endpoints,48089
+kwango_eco1,wire_length_um,2.55038e+06
