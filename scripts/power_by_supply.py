@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
-"""Power of a sign-off run by supply, and the pads' worst case.
+"""Power of a sign-off run by supply, and the worst case of each supply.
 
 power_by_supply.py DESIGN_JSON RUN [RUN ...]
 
 Each RUN is a sign-off output folder whose power check has run. The pad
-cells (sg13g2_IOPad*) count to IOVDD and every other instance to VDD. The
-worst case scales each signal pad's measured power by the ratio of the
-highest toggle rate that its interface allows to the workload's rate at
-its pad pin. Where the workload counted more toggles at a pad pin than the
-interface allows (a tri-state pin while its driver is off), its own rate
-stands.
+cells (sg13g2_IOPad*) count to IOVDD and every other instance to VDD.
+
+The SRAMs' Liberty views give them only a few fJ a toggle, so each SRAM is
+also given the energy of the kit's datasheet for every access, counted from
+the duty of its A_MEN pin in the workload.
+
+The IOVDD worst case scales each signal pad's measured power by the ratio
+of the highest toggle rate that its interface allows to the workload's rate
+at its pad pin. Where the workload counted more toggles at a pad pin than
+the interface allows (a tri-state pin while its driver is off), its own
+rate stands.
 """
 
 import json
@@ -26,6 +31,16 @@ ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 # reset are static in function.
 STATIC_PORTS = {"rst_n", "test_mode", "scan_en"}
 CLOCK_PORTS = {"core_clk", "cb_clk", "pb_clk", "pb_clk_out", "spi_sclk"}
+
+# Energy of one access in pJ by corner, from the kit's SRAM datasheets
+# (section Power Characteristics, total typical power in uW/MHz, taken as
+# the energy of a clock edge with A_MEN high; their best
+# case is at 1.32 V and -55 C)
+SRAM_PJ = {
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist": {"slow": 94.00, "typ": 118.1, "fast": 145.7},
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist": {"slow": 49.31, "typ": 61.88, "fast": 76.26},
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist": {"slow": 26.97, "typ": 33.76, "fast": 41.52},
+}
 
 
 class Missing(Exception):
@@ -61,13 +76,14 @@ def read_run(folder):
     figures = {}
     for name, figure in report.get("figures", {}).items():
         figures[name] = figure["value"] if isinstance(figure, dict) else figure
-    for name in ("power_mw", "pad_power_mw", "leakage_power_mw"):
+    for name in ("power_mw", "pad_power_mw", "macro_power_mw", "leakage_power_mw", "clock_power_mw",
+                 "sequential_power_mw", "combinational_power_mw"):
         if name not in figures:
             raise Missing(f"{folder}/report.json has no figure {name}")
 
     instances = {}
     table = (folder / "power" / "instances.tsv").read_text().splitlines()
-    if not table or table[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+    if not table or table[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
         raise Missing(f"{folder}/power/instances.tsv has no header")
     for number, line in enumerate(table[1:], 2):
         fields = line.split("\t")
@@ -82,16 +98,14 @@ def read_run(folder):
         match = ACTIVITY.match(line)
         if not match:
             raise Missing(f"activity.tcl line {number} not read: {line!r}")
-        activity[match.group(1)] = float(match.group(2))
+        activity[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     if not activity:
         raise Missing(f"{folder}/activity/activity.tcl gives no activity")
 
-    corner = None
-    script = (folder / "power" / "power.tcl").read_text()
-    match = re.search(r"parasitics/(\S+)\.spef", script)
-    if match:
-        corner = match.group(1)
-    return figures, instances, activity, corner
+    match = re.search(r"parasitics/(\w+)\.spef", (folder / "power" / "power.tcl").read_text())
+    if not match:
+        raise Missing(f"{folder}/power/power.tcl names no corner's parasitics")
+    return figures, instances, activity, match.group(1)
 
 
 def port_of(instance):
@@ -102,16 +116,25 @@ def port_of(instance):
     return name
 
 
-def split(folder, periods):
-    figures, instances, activity, corner = read_run(folder)
-    pads = {name: row for name, row in instances.items() if PAD_CELL.match(row[0])}
-    pad_w = sum(row[4] for row in pads.values())
-    total_w = sum(row[4] for row in instances.values())
-    if abs(pad_w * 1e3 - figures["pad_power_mw"]) > 0.01 or abs(total_w * 1e3 - figures["power_mw"]) > 0.01:
-        raise Missing(f"{folder}: instances.tsv sums to {total_w * 1e3:.3f} mW with {pad_w * 1e3:.3f} mW of pads, "
-                      f"the report gives {figures['power_mw']:.3f} and {figures['pad_power_mw']:.3f}")
+def sram_rows(instances, activity, corner, core_period_ns):
+    kind = corner.split("_")[0]
+    rows = []
+    for name, (cell, *power) in sorted(instances.items()):
+        if not cell.startswith("RM_IHPSG13_"):
+            continue
+        if cell not in SRAM_PJ or kind not in SRAM_PJ[cell]:
+            raise Missing(f"no datasheet energy for {cell} at {corner}")
+        key = f"{name}.A_MEN"
+        if key not in activity:
+            raise Missing(f"no activity for {key}")
+        accesses = activity[key][1] / (core_period_ns * 1e-9)
+        rows.append((name, cell, accesses, power[3], SRAM_PJ[cell][kind] * 1e-12 * accesses))
+    if not rows:
+        raise Missing("no SRAM in the instance table")
+    return rows
 
-    # Worst case of each signal pad, by its energy per toggle at the workload
+
+def pad_rows(pads, activity, periods):
     energy = {}
     rows = []
     above = []
@@ -120,32 +143,70 @@ def split(folder, periods):
             continue
         key = f"{name}.pad"
         if key not in activity:
-            raise Missing(f"{folder}: no activity for {key}")
+            raise Missing(f"no activity for {key}")
         port = port_of(name)
+        toggles = activity[key][0]
         most = most_toggles(port, periods)
-        if activity[key] > most:
+        if toggles > most:
             above.append(port)
-            most = activity[key]
-        rows.append([name, cell, port, activity[key], internal + switching, leakage, most])
-        if activity[key] > 0:
-            energy.setdefault(cell, []).append((internal + switching) / activity[key])
+            most = toggles
+        rows.append([port, cell, toggles, internal + switching, leakage, most])
+        if toggles > 0:
+            energy.setdefault(cell, []).append((internal + switching) / toggles)
 
-    worst_w = sum(row[4] for row in pads.values() if SUPPLY_PAD.search(row[0]))
+    # A pin that never toggled takes the highest energy of a toggle of its cell
     borrowed = []
     for row in rows:
-        name, cell, port, toggles, dynamic, leakage, most = row
+        port, cell, toggles, dynamic, leakage, most = row
         if toggles > 0:
             per_toggle = dynamic / toggles
         elif most > 0:
             if cell not in energy:
-                raise Missing(f"{folder}: {name} never toggles and no other {cell} does")
+                raise Missing(f"{port} never toggles and no other {cell} does")
             per_toggle = max(energy[cell])
             borrowed.append(port)
         else:
             per_toggle = 0.0
-        worst_w += leakage + per_toggle * most
-        row.append(per_toggle * most + leakage)
-    return figures, corner, pad_w, total_w, rows, worst_w, borrowed, above
+        row.append(leakage + per_toggle * most)
+    return rows, above, borrowed
+
+
+def report(folder, periods):
+    figures, instances, activity, corner = read_run(folder)
+    pads = {name: row for name, row in instances.items() if PAD_CELL.match(row[0])}
+    pad_w = sum(row[4] for row in pads.values())
+    total_w = sum(row[4] for row in instances.values())
+    if abs(pad_w * 1e3 - figures["pad_power_mw"]) > 0.01 or abs(total_w * 1e3 - figures["power_mw"]) > 0.01:
+        raise Missing(f"{folder}: instances.tsv sums to {total_w * 1e3:.3f} mW with {pad_w * 1e3:.3f} mW of pads, "
+                      f"the report gives {figures['power_mw']:.3f} and {figures['pad_power_mw']:.3f}")
+    srams = sram_rows(instances, activity, corner, periods["core_clk"])
+    sram_liberty_w = sum(row[3] for row in srams)
+    sram_sheet_w = sum(row[4] for row in srams)
+    supply_pads_w = sum(row[4] for row in pads.values() if SUPPLY_PAD.search(row[0]))
+    rows, above, borrowed = pad_rows(pads, activity, periods)
+    pad_worst_w = supply_pads_w + sum(row[6] for row in rows)
+    vdd_w = total_w - pad_w
+
+    print(f"run {folder} at {corner}")
+    print(f"  sign-off figure       {figures['power_mw']:8.2f} mW  power_mw, both supplies")
+    print(f"  VDD                   {vdd_w * 1e3:8.2f} mW  core logic, clock tree, SRAMs by Liberty")
+    for part in ("clock", "sequential", "combinational", "macro"):
+        print(f"    {part:<19} {figures[part + '_power_mw']:8.2f} mW")
+    print(f"    leakage             {figures['leakage_power_mw']:8.2f} mW  of all instances, in the parts above")
+    print(f"  VDD, SRAMs by sheet   {(vdd_w - sram_liberty_w + sram_sheet_w) * 1e3:8.2f} mW  "
+          f"SRAMs {sram_sheet_w * 1e3:.2f} mW at the datasheet's energy an access, in place of "
+          f"{sram_liberty_w * 1e3:.2f} mW")
+    for name, cell, accesses, liberty_w, sheet_w in srams:
+        print(f"    {name:<34} {accesses / 1e6:6.2f} Maccess/s {liberty_w * 1e3:7.3f} {sheet_w * 1e3:7.3f} mW")
+    print(f"  IOVDD                 {pad_w * 1e3:8.2f} mW  pad drivers and receivers, at the workload")
+    print(f"  IOVDD worst           {pad_worst_w * 1e3:8.2f} mW  every signal pin at its highest toggle rate")
+    if above:
+        print(f"    at the workload's rate, which is above the interface's highest: {', '.join(above)}")
+    if borrowed:
+        print(f"    at the highest energy of a toggling pad of the same cell: {', '.join(borrowed)}")
+    for port, cell, toggles, dynamic, leakage, most, worst in sorted(rows, key=lambda row: -row[6]):
+        print(f"    {port:<12} {cell:<22} {toggles / 1e6:8.3f} {most / 1e6:7.1f} Mtoggle/s "
+              f"{(dynamic + leakage) * 1e3:8.3f} {worst * 1e3:8.3f} mW")
 
 
 def main():
@@ -155,25 +216,7 @@ def main():
     try:
         periods = read_periods(sys.argv[1])
         for folder in sys.argv[2:]:
-            figures, corner, pad_w, total_w, rows, worst_w, borrowed, above = split(folder, periods)
-            print(f"run {folder} at {corner}")
-            print(f"  total           {total_w * 1e3:8.2f} mW  (power_mw {figures['power_mw']:.2f})")
-            print(f"  VDD             {(total_w - pad_w) * 1e3:8.2f} mW  core logic, clock tree, SRAMs")
-            for part in ("clock", "sequential", "combinational", "macro"):
-                name = f"{part}_power_mw"
-                if name not in figures:
-                    raise Missing(f"{folder}/report.json has no figure {name}")
-                print(f"    {part:<13} {figures[name]:8.2f} mW")
-            print(f"    leakage       {figures['leakage_power_mw']:8.2f} mW  of all instances, in the parts above")
-            print(f"  IOVDD           {pad_w * 1e3:8.2f} mW  pad drivers and receivers, at the workload")
-            print(f"  IOVDD worst     {worst_w * 1e3:8.2f} mW  every signal pin at its highest toggle rate")
-            if above:
-                print(f"    at the workload's rate, which is above the interface's highest: {', '.join(above)}")
-            if borrowed:
-                print(f"    from the energy of a toggling pad of the same cell: {', '.join(borrowed)}")
-            for name, cell, port, toggles, dynamic, leakage, most, worst in sorted(rows, key=lambda row: -row[7]):
-                print(f"    {port:<12} {cell:<22} {toggles / 1e6:9.3f} {most / 1e6:8.1f} Mtoggle/s "
-                      f"{(dynamic + leakage) * 1e3:8.3f} {worst * 1e3:8.3f} mW")
+            report(folder, periods)
     except (Missing, OSError, ValueError, KeyError) as error:
         print(f"power_by_supply: FAIL, {error}")
         return 1
