@@ -19,7 +19,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS)
 
-.PHONY: all ci route flow-timing signoff handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
+.PHONY: all ci route flow-timing signoff power-by-supply handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
 all: ci
 
 CI_TARGETS := function reset-x synth floorplan place check-floorplan check-constraints early equivalence
@@ -174,24 +174,37 @@ own-checks: gds
 	grep -E '^(chain|scan_flush)' $(CHECKS)/scan_flush.log; \
 	exit $$status
 
-# Sign-off: every result from the committed files, the whole sign-off run
-# of the ECO (Release 1.1) and of Release 1.0, and the own checks of both
-# layouts. The two runs go one after the other, because one run alone peaks
-# at over 20 GB. The routed database comes first, since its floorplan step
-# clears the results folder that the seal ring is written to; the two fills
-# then run side by side.
+# Sign-off: every result from the committed files, the whole sign-off runs
+# of the ECO (Release 1.1) and of Release 1.0, the ECO's power at the fast
+# corner, and the own checks of both layouts. The routed database comes
+# first, since its floorplan step clears the results folder that the seal
+# ring is written to; the two fills then run side by side. The two whole
+# runs go one after the other: side by side, each main process held 16 to
+# 17 GB from half an hour in, and with the layout checks starting only
+# 2.4 GB of the machine's 47 GB were left. The fast-corner power run and the
+# own checks are small and go beside the first.
+SIGNOFF_RUNS := $(BUILD)/signoff
 signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory -j 2 gds eco-synth eco-gds
 	status=0; \
-	    signoff run signoff/kwango_$(ECO).toml --out $(BUILD)/signoff/kwango_$(ECO) -j 8 --record \
+	    signoff run signoff/kwango_$(ECO)_fast.toml --only power --out $(SIGNOFF_RUNS)/kwango_$(ECO)_fast -j 2 --record \
+	        > $(BUILD)/signoff_$(ECO)_fast.log 2>&1 & fast=$$!; \
+	    $(MAKE) --no-print-directory eco-own-checks own-checks reset-x > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	    signoff run signoff/kwango_$(ECO).toml --out $(SIGNOFF_RUNS)/kwango_$(ECO) -j 8 --record \
 	        > $(BUILD)/signoff_$(ECO).log 2>&1 || status=1; \
-	    tail -40 $(BUILD)/signoff_$(ECO).log; \
-	    $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	    signoff run signoff/kwango.toml --out $(BUILD)/signoff/kwango -j 8 --record > $(BUILD)/signoff_run.log 2>&1 || status=1; \
-	    tail -40 $(BUILD)/signoff_run.log; \
-	    $(MAKE) --no-print-directory own-checks reset-x eco-timing || status=1; \
+	    wait $$fast || status=1; wait $$own || status=1; \
+	    signoff run signoff/kwango.toml --out $(SIGNOFF_RUNS)/kwango -j 8 --record \
+	        > $(BUILD)/signoff_run.log 2>&1 || status=1; \
+	    for log in signoff_$(ECO) signoff_$(ECO)_fast signoff_run own_checks; do \
+	        echo "=== $$log"; tail -40 $(BUILD)/$$log.log; done; \
+	    $(MAKE) --no-print-directory eco-timing power-by-supply || status=1; \
 	    exit $$status
+
+# Power of Release 1.1 by supply, at the typical and the fast corner
+power-by-supply:
+	python3 scripts/power_by_supply.py design.json $(SIGNOFF_RUNS)/kwango_$(ECO) $(SIGNOFF_RUNS)/kwango_$(ECO)_fast \
+	    > $(BUILD)/power_by_supply.txt; status=$$?; cat $(BUILD)/power_by_supply.txt; exit $$status
 
 # Hand-off views for chip integration, not part of CI
 # They are built from the ECO's layout, Release 1.1. RELEASE=1.0 builds them
