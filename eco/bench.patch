@@ -10,7 +10,7 @@
      baseline = values;
      env.model.start_phase();
    endtask
-@@ -1788,6 +1789,445 @@
+@@ -1788,6 +1789,890 @@
      check_phase("interleaved frames, egress idle");
    endtask
  
@@ -323,6 +323,447 @@
 +    drain(label);
 +  endtask
 +
++  // event cycles of every counter
++  // We make each counter's events one at a time, between the cells of long frames that fill the buffer
++  // meanwhile, and aim a read-and-clear at a lag from the event's predicted anchor. The values read tell which
++  // events each read took, so the lag is searched until one cycle brackets it. Reads are then placed on the
++  // lag, where the clear and the event meet.
++  localparam int SEARCH_LOW = -20;
++  localparam int SEARCH_HIGH = 120;
++  localparam int HITS_WANTED = 2;
++  localparam int PROBES_MOST = 14;
++  localparam int HOLDER_CELLS = 255;
++  localparam int FILL_CELLS = 4 * HOLDER_CELLS + 2;
++
++  int search_low[NUM_COUNTERS];
++  int search_high[NUM_COUNTERS];
++  int search_step[NUM_COUNTERS];
++  int probes_made[NUM_COUNTERS];
++  int events_made[NUM_COUNTERS];
++  int pending_anchors[NUM_COUNTERS][$];
++  int left_lags[NUM_COUNTERS][$];
++  realtime last_event[NUM_COUNTERS];
++  realtime event_offset[NUM_COUNTERS];
++  bit tracked[NUM_COUNTERS];
++  int source_counter[NUM_COUNTERS];
++  int source_seen[NUM_COUNTERS];
++  int source_possible[NUM_COUNTERS];
++  atm_cell watched[NUM_COUNTERS][$];
++  realtime watch_after[NUM_COUNTERS];
++  int earliest_lag[NUM_COUNTERS];
++  bit out_of_reach[NUM_COUNTERS];
++
++  bit fill_on;
++  int fill_limit;
++  int fill_next;
++  atm_cell fill_cells[$];
++
++  // fill cells keep the sender busy
++  always @(posedge cb_clk)
++    if (fill_on && fill_next < fill_limit && u_sender.queue.size() < 2) begin
++      u_sender.queue.push_back(fill_cells[fill_next]);
++      fill_next++;
++    end
++
++  // events from the model's certain counts of source, or from the bench's own list when source is -1
++  function automatic void track(int index, int source);
++    tracked[index] = 1;
++    source_counter[index] = source;
++    pending_anchors[index].delete();
++    watched[index].delete();
++    search_low[index] = SEARCH_LOW - 1;
++    search_high[index] = SEARCH_HIGH + 1;
++    if (source >= 0) begin
++      source_seen[index] = env.model.counted_at[source].size();
++      source_possible[index] = env.model.possible_counts[source];
++    end
++  endfunction
++
++  function automatic void add_event(int index, int anchor, realtime moment);
++    pending_anchors[index].push_back(anchor);
++    last_event[index] = moment;
++    events_made[index]++;
++  endfunction
++
++  function automatic void collect(int index);
++    int source;
++    source = source_counter[index];
++    while (watched[index].size() > 0 && watched[index][0].time_end > 0) begin
++      atm_cell item;
++      item = watched[index].pop_front();
++      add_event(index, event_anchor(item.time_end + watch_after[index]), item.time_end + watch_after[index]);
++    end
++    if (source < 0) return;
++    if (env.model.possible_counts[source] != source_possible[index]) begin
++      env.error($sformatf("bench: uncertain counts of %s while the events of %s are followed", counter_name(source),
++                          counter_name(index)));
++      source_possible[index] = env.model.possible_counts[source];
++    end
++    if (env.model.counted_at[source].size() >= EVENT_TIMES_KEPT)
++      env.error($sformatf("bench: more than %0d event times of %s", EVENT_TIMES_KEPT, counter_name(source)));
++    for (int i = source_seen[index]; i < env.model.counted_at[source].size(); i++)
++      add_event(index, event_anchor(env.model.counted_at[source][i]), env.model.counted_at[source][i]);
++    source_seen[index] = env.model.counted_at[source].size();
++  endfunction
++
++  function automatic bit lag_found(int index);
++    return search_high[index] - search_low[index] == 1;
++  endfunction
++
++  function automatic int event_hits(int index);
++    int hits;
++    hits = 0;
++    if (lag_found(index)) foreach (left_lags[index][i]) if (left_lags[index][i] == search_low[index]) hits++;
++    return hits;
++  endfunction
++
++  function automatic bit probing_done(int index);
++    return out_of_reach[index] || probes_made[index] >= PROBES_MOST ||
++           (lag_found(index) && event_hits(index) >= HITS_WANTED);
++  endfunction
++
++  // A read took the oldest events held, as many as it read. Those it left bound the lag from below and those
++  // it took bound it from above.
++  function automatic void settle(int index, logic [31:0] value, realtime take);
++    int now;
++    collect(index);
++    now = core_index(take);
++    if (value > pending_anchors[index].size()) begin
++      env.error($sformatf("%s: read-and-clear reads %0d with %0d events made since the read before", counter_name(index),
++                          value, pending_anchors[index].size()));
++      pending_anchors[index].delete();
++      return;
++    end
++    foreach (pending_anchors[index][i]) begin
++      int lag;
++      lag = now - pending_anchors[index][i];
++      if (i < value) begin
++        if (lag < search_high[index]) search_high[index] = lag;
++      end else begin
++        if (lag > search_low[index]) search_low[index] = lag;
++        left_lags[index].push_back(lag);
++      end
++    end
++    for (int i = 0; i < value; i++) void'(pending_anchors[index].pop_front());
++    if (search_low[index] >= search_high[index]) begin
++      env.error($sformatf("lag of %s: an event %0d core cycles before a take was left and one %0d cycles before was taken",
++                          counter_name(index), search_low[index], search_high[index]));
++      search_low[index] = SEARCH_LOW - 1;
++      search_high[index] = SEARCH_HIGH + 1;
++    end
++  endfunction
++
++  // bisection once both ends are known, doubling steps from the one known end before
++  function automatic int next_aim(int index, int guess);
++    bit low_known;
++    bit high_known;
++    low_known = search_low[index] >= SEARCH_LOW;
++    high_known = search_high[index] <= SEARCH_HIGH;
++    if (low_known && high_known) begin
++      if (!lag_found(index)) return (search_low[index] + search_high[index]) / 2;
++      return search_low[index];
++    end
++    if (!low_known && !high_known) return guess;
++    search_step[index] = (search_step[index] == 0) ? 1 : 2 * search_step[index];
++    return low_known ? search_low[index] + search_step[index] : search_high[index] - search_step[index];
++  endfunction
++
++  task automatic clear_at(int index, int anchor, int aim);
++    realtime target;
++    logic [31:0] value;
++    target = take_target(anchor + aim);
++    while (target < next_bit_time(8) + 1.0) begin
++      aim++;
++      target = take_target(anchor + aim);
++    end
++    wait_bit8(target);
++    counter_read(REG_COUNTERS_CLEAR + index, value);
++    settle(index, value, u_spi.command_time);
++  endtask
++
++  function automatic atm_cell lead_cell(int connection);
++    return env.oam_cell(connection, 3'(env.random.range(4, 7)));
++  endfunction
++
++  // The items go behind the whole cells that the sender holds, which start a cell time apart, or after two
++  // OAM cells when the sender is idle, so that there is time to aim the read. The event is expected span
++  // after the start of item deciding, corrected by what the counter's earlier events showed.
++  task automatic probe(int index, atm_cell items[$], int deciding, realtime span, int guess, int connection);
++    realtime first;
++    realtime predicted;
++    int aim;
++    realtime previous;
++    bit held;
++    probes_made[index]++;
++    aim = next_aim(index, guess);
++
++    // room to aim
++    forever begin
++      if (u_sender.current != null && u_sender.current == u_sender.started && u_sender.started.time_start > 0 &&
++          whole_cell(u_sender.current)) begin
++        bit whole;
++        whole = 1;
++        foreach (u_sender.queue[i]) if (!whole_cell(u_sender.queue[i])) whole = 0;
++        if (whole) begin
++          first = u_sender.started.time_start + (u_sender.queue.size() + 1) * CELL_TIME;
++          predicted = first + deciding * CELL_TIME + span + event_offset[index];
++          if (take_target(event_anchor(predicted) + aim) >= next_bit_time(8) + 1.0) break;
++          if (fill_on && fill_next < fill_limit) begin
++            u_sender.queue.push_back(fill_cells[fill_next]);
++            fill_next++;
++            continue;
++          end
++        end
++      end
++      if (u_sender.current == null && u_sender.queue.size() == 0 && !(fill_on && fill_next < fill_limit)) begin
++        first = 0;
++        break;
++      end
++      @(posedge cb_clk);
++      #3;
++    end
++    if (first == 0) begin
++      items.push_front(lead_cell(connection));
++      items.push_front(lead_cell(connection));
++      deciding += 2;
++    end
++    foreach (items[i]) u_sender.queue.push_back(items[i]);
++
++    // The fill stops while a send is aimed, because cells written during the frame's read-out move its last
++    // word into the packet FIFO by up to a few cycles.
++    held = fill_on && index == FRAMES_SENT;
++    if (held) fill_on = 0;
++    if (first == 0) begin
++      while (items[0].time_start == 0) @(posedge cb_clk);
++      first = items[0].time_start;
++    end
++
++    // read and clear
++    predicted = first + deciding * CELL_TIME + span + event_offset[index];
++    previous = last_event[index];
++    clear_at(index, event_anchor(predicted), aim);
++    if (held) fill_on = 1;
++    if (last_event[index] != previous && items[deciding].time_start > 0)
++      event_offset[index] = last_event[index] - items[deciding].time_start - span;
++  endtask
++
++  // one event of the counter, from a frame or cell of its kind
++  task automatic probe_counter(int index, int connection, int off, int guess);
++    aal5_frame frame;
++    atm_cell items[$];
++    int deciding;
++    realtime span;
++
++    // The simulator keeps an automatic task's locals from the call before, so they are cleared here.
++    frame = null;
++    items.delete();
++    deciding = 0;
++    span = CELL_TIME - 10.0;
++    case (index)
++      DROP_OAM: items.push_back(lead_cell(connection));
++      DROP_DISABLED: frame = env.make_frame(off, 1);
++      DROP_ZERO: frame = env.make_frame(connection, 1, 0);
++      DROP_LENGTH: begin
++        frame = env.make_frame(connection, 2, env.random.range(1, 30));
++        deciding = 1;
++      end
++      DROP_OVERSIZE: begin
++        frame = env.make_frame(connection, env.model.max_cells + 2);
++        deciding = env.model.max_cells + 1;
++      end
++      DROP_LONG: begin
++        if (fill_on && fill_next < fill_limit) begin
++          items.push_back(fill_cells[fill_next]);
++          fill_next++;
++        end else items.push_back(lead_cell(connection));
++        span = CELL_TIME;
++      end
++      FRAMES_SENT: frame = env.make_frame(connection, 1, 20);
++      default: frame = env.make_frame(connection, 1, env.random.range(1, 30));
++    endcase
++    if (index == DROP_CRC) frame.flip_bit = env.random.range(0, 48 * 8 - 1);
++    if (index == DROP_CPI) frame.cpi = env.random.range(1, 255);
++    if (frame != null) env.frame_cells(frame, items);
++    case (index)
++      DROP_PARITY: items[0].parity_words.push_back(env.random.range(0, CELL_WORDS - 1));
++      DROP_RUNT: begin
++        items[0].cut_after = env.random.range(2, CELL_WORDS - 2);
++        span = 10.0 * items[0].cut_after;
++        items.push_back(lead_cell(connection));
++      end
++      DROP_LONG: begin
++        items[0].extra_words = 1;
++        watched[index].push_back(items[0]);
++      end
++      DROP_CQ_FULL: watched[index].push_back(items[0]);
++      default: ;
++    endcase
++    probe(index, items, deciding, span, guess, connection);
++  endtask
++
++  task automatic probe_until_done(int list[$], int connection, int off);
++    bit busy;
++    do begin
++      busy = 0;
++      foreach (list[i]) begin
++        int k;
++        int guess;
++        k = list[i];
++        if (!tracked[k] || probing_done(k)) continue;
++        busy = 1;
++        guess = (k == FRAMES_SENT || k == DROP_CRC || k == DROP_ZERO || k == DROP_CPI || k == DROP_LENGTH ||
++                 k == DROP_CQ_FULL) ? counter_lag[FRAMES_QUEUED] : counter_lag[CELLS_ACCEPTED];
++        probe_counter(k, connection, off, guess);
++      end
++    end while (busy);
++  endtask
++
++  // a last read with the counter quiet must take every event still held
++  task automatic tally(int index);
++    logic [31:0] value;
++    counter_read(REG_COUNTERS_CLEAR + index, value);
++    collect(index);
++    if (value != pending_anchors[index].size())
++      env.error($sformatf("%s: read-and-clear with the counter quiet reads %0d, %0d events were held", counter_name(index),
++                          value, pending_anchors[index].size()));
++    pending_anchors[index].delete();
++  endtask
++
++  task automatic test_event_cycles(int good[$], int off);
++    int cell_kinds[$] = '{FRAMES_SENT, DROP_PARITY, DROP_RUNT, DROP_LONG, DROP_OAM, DROP_DISABLED, DROP_CRC, DROP_ZERO,
++                           DROP_CPI, DROP_LENGTH};
++    int single[$] = '{0};
++    int connection;
++    atm_cell holders[5][$];
++    atm_cell items[$];
++    reset_window windows[$];
++    logic [31:0] value;
++    connection = good[5];
++
++    // four frames of 255 cells and one of 2 fill the buffer, one cell of each in turn
++    reg_write(REG_MAX_CELLS, 32'h3FF);
++    env.model.set_max_cells(32'h3FF);
++    for (int h = 0; h < 5; h++) begin
++      items.delete();
++      env.frame_cells(env.make_frame(good[h], (h < 4) ? HOLDER_CELLS + 1 : 3), items);
++      holders[h] = items;
++    end
++    fill_cells.delete();
++    for (int n = 0; n < HOLDER_CELLS; n++) for (int h = 0; h < 4; h++) fill_cells.push_back(holders[h][n]);
++    for (int n = 0; n < 2; n++) fill_cells.push_back(holders[4][n]);
++    fill_next = 0;
++    fill_limit = FILL_CELLS - 64;
++    fill_on = 1;
++
++    // cell and frame drops, and frames of 20 bytes sent on an idle packet bus, anchored at their last cell
++    track(FRAMES_SENT, FRAMES_QUEUED);
++    track(DROP_LONG, -1);
++    watch_after[DROP_LONG] = 10.0;
++    foreach (cell_kinds[i]) if (cell_kinds[i] != FRAMES_SENT && cell_kinds[i] != DROP_LONG) track(cell_kinds[i], cell_kinds[i]);
++    probe_until_done(cell_kinds, connection, off);
++    tracked[FRAMES_SENT] = 0;
++
++    // pb_pa low: the completion queue full behind a long frame stuck in its read-out
++    u_receiver.pa_mode = u_receiver.PA_LOW;
++    for (int i = 0; i < 2; i++) begin
++      items.delete();
++      env.frame_cells(env.make_frame(connection, 3, 130), items);
++      queue_cells(items);
++    end
++    for (int i = 0; i < cq_depth + 4; i++) begin
++      items.delete();
++      env.frame_cells(env.make_frame(connection, 1, env.random.range(1, 30)), items);
++      queue_cells(items);
++    end
++    while (items[0].time_end == 0) @(posedge cb_clk);
++    #1000;
++    expect_reg(REG_CQ_LEVEL, 32'h7F, cq_depth, "CQ_LEVEL with pb_pa held low before the DROP_CQ_FULL events");
++    counter_read(REG_COUNTERS_CLEAR + DROP_CQ_FULL, value);
++    track(DROP_CQ_FULL, -1);
++    watch_after[DROP_CQ_FULL] = 0.0;
++    single[0] = DROP_CQ_FULL;
++    probe_until_done(single, connection, off);
++    #1000;
++    tally(DROP_CQ_FULL);
++
++    // PB soft resets during the read-out of a long frame
++    // The abort follows the CONTROL write, so the read is placed as early as SPI allows after it. The counter
++    // is out of reach when even that read took the abort.
++    track(FRAMES_ABORTED, -1);
++    for (int round = 0; round < 2; round++) begin
++      int anchor;
++      int aim;
++      soft_reset(3'b010, windows);
++      anchor = core_index(u_spi.last_bit_time);
++      add_event(FRAMES_ABORTED, anchor, u_spi.last_bit_time);
++      earliest_lag[FRAMES_ABORTED] = 0;
++      while (take_target(anchor + earliest_lag[FRAMES_ABORTED]) < next_bit_time(8) + 1.0) earliest_lag[FRAMES_ABORTED]++;
++      aim = next_aim(FRAMES_ABORTED, earliest_lag[FRAMES_ABORTED]);
++      probes_made[FRAMES_ABORTED]++;
++      clear_at(FRAMES_ABORTED, anchor, aim);
++      if (search_high[FRAMES_ABORTED] <= earliest_lag[FRAMES_ABORTED]) out_of_reach[FRAMES_ABORTED] = 1;
++      wait_windows();
++      #1000;
++    end
++    u_receiver.pa_mode = u_receiver.PA_HIGH;
++    drain("packet bus resets with pb_pa low");
++
++    // the buffer exhausted: 1022 blocks in open frames, and one-cell frames that find no block
++    // The fill ends only now, because the model counts the aborted frames' blocks as held until the drain.
++    fill_limit = FILL_CELLS;
++    while (fill_next < fill_limit) @(posedge cb_clk);
++    fill_on = 0;
++    wait_sender_idle();
++    #1000;
++    expect_reg(REG_FREE_BLOCKS, 32'h7FF, KEPT_BLOCKS, "FREE_BLOCKS with 1022 blocks in open frames");
++    track(DROP_NO_BLOCK, DROP_NO_BLOCK);
++    single[0] = DROP_NO_BLOCK;
++    probe_until_done(single, connection, off);
++
++    // MAX_CELLS 1: the last cells of the long frames, then frames of three cells, are over the size
++    wait_sender_idle();
++    reg_write(REG_MAX_CELLS, 32'h1);
++    env.model.set_max_cells(1);
++    track(DROP_OVERSIZE, DROP_OVERSIZE);
++    for (int h = 0; h < 5; h++) begin
++      items.delete();
++      items.push_back(holders[h][holders[h].size() - 1]);
++      probe(DROP_OVERSIZE, items, 0, CELL_TIME - 10.0, counter_lag[CELLS_ACCEPTED], connection);
++    end
++    single[0] = DROP_OVERSIZE;
++    probe_until_done(single, connection, off);
++    wait_sender_idle();
++  endtask
++
++  // lag, same-cycle reads and events of each counter
++  task automatic report_event_cycles();
++    for (int k = 0; k < NUM_COUNTERS; k++) begin
++      int lag;
++      int hits;
++      int events;
++      if (k == CELLS_ACCEPTED || k == FRAMES_QUEUED) begin
++        lag = counter_lag[k];
++        hits = same_cycle_reads[k];
++        events = env.model.counted_at[k].size();
++      end else begin
++        lag = search_low[k];
++        hits = event_hits(k);
++        events = events_made[k];
++      end
++      if (out_of_reach[k]) begin
++        $display("read_clear event cycle %s: out of reach, %0d events; the earliest read-and-clear after the CONTROL write takes its value %0d core cycles after the write's last bit and already holds the event",
++                 counter_name(k), events, earliest_lag[k]);
++        continue;
++      end
++      $display("read_clear event cycle %s: lag %0d, %0d same-cycle reads, %0d events", counter_name(k), lag, hits, events);
++      if (k != CELLS_ACCEPTED && k != FRAMES_QUEUED && !lag_found(k))
++        env.error($sformatf("lag of %s not found between %0d and %0d core cycles", counter_name(k), search_low[k],
++                            search_high[k]));
++      if (hits == 0) env.error($sformatf("read_clear: no read-and-clear of %s met an event of it in the same core cycle",
++                                         counter_name(k)));
++    end
++  endtask
++
 +  task automatic test_read_clear();
 +    int good[$];
 +    int faulty[$];
@@ -444,6 +885,9 @@
 +    $display("%0t: read_clear idle: %0d of %0d counters were not 0 before their read-and-clear", $realtime, nonzero,
 +             NUM_COUNTERS);
 +
++    // every counter's events, with reads placed on their cycles
++    test_event_cycles(good, off);
++
 +    same_cycle = 0;
 +    foreach (same_cycle_reads[k]) same_cycle += same_cycle_reads[k];
 +    $display("%0t: read_clear reads: %0d read-and-clear (%0d placed on an event), %0d plain; lag estimate held for %0d of %0d judged",
@@ -451,12 +895,13 @@
 +    $display("read_clear same-cycle events %0d (CELLS_ACCEPTED %0d, FRAMES_QUEUED %0d)", same_cycle,
 +             same_cycle_reads[CELLS_ACCEPTED], same_cycle_reads[FRAMES_QUEUED]);
 +    if (same_cycle == 0) env.error("read_clear: no read-and-clear took its value in the core cycle of an event of its counter");
++    report_event_cycles();
 +  endtask
 +
    initial begin
      pause_percent = 0;
      traffic_min_cells = 1;
-@@ -1831,6 +2271,8 @@
+@@ -1831,6 +2716,8 @@
      u_spi.checking = 1;
      if (test_name == "spi") early_table_write();
      else if (test_name == "resets") expect_reg(REG_ID, '1, CHIP_ID, "first access after rst_n");
@@ -465,7 +910,7 @@
      start_checks();
  
      case (test_name)
-@@ -1840,6 +2282,7 @@
+@@ -1840,6 +2727,7 @@
        "resets": test_resets();
        "spi": test_spi();
        "review": test_review();
