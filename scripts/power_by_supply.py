@@ -33,9 +33,9 @@ STATIC_PORTS = {"rst_n", "test_mode", "scan_en"}
 CLOCK_PORTS = {"core_clk", "cb_clk", "pb_clk", "pb_clk_out", "spi_sclk"}
 
 # Energy of one access in pJ by corner, from the kit's SRAM datasheets
-# (section Power Characteristics, total typical power in uW/MHz, taken as
-# the energy of a clock edge with A_MEN high; their best
-# case is at 1.32 V and -55 C)
+# (section Power Characteristics, total typical power in uW/MHz), taken as
+# the energy of a clock edge with A_MEN high. The datasheets' best case is
+# at 1.32 V and -55 C.
 SRAM_PJ = {
     "RM_IHPSG13_1P_1024x64_c2_bm_bist": {"slow": 94.00, "typ": 118.1, "fast": 145.7},
     "RM_IHPSG13_1P_1024x32_c2_bm_bist": {"slow": 49.31, "typ": 61.88, "fast": 76.26},
