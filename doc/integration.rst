@@ -139,10 +139,62 @@ Supplies
 
 The I/O supply rails run around the whole pad ring. Each bus edge has supply
 pairs of its own beside its drivers, three on the west edge and four on the
-east, where the 20 packet bus outputs can switch in one cycle. The core draws
-about 20 mW at the typical corner (estimate, see the plan, section Power
-grid). The pad drivers draw about 70 mW from IOVDD with random data at full
-rate into 10 pF (estimate), most of it for the packet bus and ``pb_clk_out``.
+east, where the 20 packet bus outputs can switch in one cycle.
+
+The sign-off command measures power on the workload run (3.70 Mcell/s over
+128 connections, random payloads) on the final netlist with extracted
+parasitics. Its one figure, ``power_mw``, holds both supplies: the pad cells
+draw about three quarters of it, nearly all from IOVDD into the 10 pF board
+loads, so it must not be read as core power. The table splits Release 1.1's
+power by supply (``make power-by-supply``, ``scripts/power_by_supply.py``).
+The pad cells count to IOVDD and every other cell to VDD.
+
+.. list-table:: Power of Release 1.1 by supply (sign-off run 7)
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - supply and case
+     - typical (1.2 V, 3.3 V)
+     - fast (1.32 V, 3.6 V)
+     - method
+   * - VDD, workload
+     - 14.52 mW
+     - 17.73 mW
+     - the sign-off power check at each corner
+   * - VDD, workload, SRAMs by datasheet
+     - 16.98 mW
+     - 20.68 mW
+     - the same, with each SRAM access at the kit datasheet's energy
+   * - IOVDD, workload
+     - 45.83 mW
+     - 57.79 mW
+     - the sign-off power check at each corner
+   * - IOVDD, every signal pin at its highest rate
+     - 193.61 mW
+     - 239.39 mW
+     - each pad's measured power scaled to its pin's highest toggle rate
+   * - sign-off figure ``power_mw``, both supplies
+     - 60.35 mW
+     - 75.52 mW
+     - the sign-off power check
+
+For the supply design we take the fast corner's worst cases: 20.68 mW from VDD
+(15.7 mA at 1.32 V) and 239.39 mW from IOVDD (66 mA at 3.6 V). The kit's SRAM
+Liberty views give each access only a few fJ, while its datasheets give 118 pJ
+an access for a 1024 x 64 macro at the typical corner. The SRAMs are therefore
+counted again at the datasheet's energy for each clock edge with the macro
+enabled (2.1 to 4.6 million accesses a second each in the workload). At the
+typical corner the clock tree draws 4.16 mW of VDD, the registers 9.05 mW, the
+other logic 1.16 mW and leakage 0.02 mW.
+
+The IOVDD worst case lets each packet bus output and ``cb_clav`` toggle in
+every cycle of its 100 MHz clock and ``pb_clk_out`` run at 100 MHz, every one
+into its 10 pF load. The workload's random data toggles each packet bus output
+about 15 million times a second, and ``pb_clk_out`` alone draws 24.1 mW at the
+typical corner. ``spi_miso`` keeps the workload's count of toggles at its pad
+pin (48 million a second), which is above the one change per SCLK period that
+its driver can make, since the simulation counts changes on the pin while the
+driver is off.
 
 Clocks
 ------

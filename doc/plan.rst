@@ -1162,15 +1162,26 @@ clean rebuild passes over 439 TopMetal2 polygons, 430 of them wider than 5 um.
 The Metal5 pitch puts at least two pairs over the band near each macro's pin
 edge, where the macro brings up only VDD.
 
-The core is estimated at about 20 mW at the typical corner. The SRAMs take
-about 6 mW (about 110 pJ a write and 92 pJ a read, some 70 million accesses a
-second), the clock network about 10 mW and the logic the rest. That is about 17
-mA a rail, fed from eight pads. We expect a static drop well under 1% against
-the 3% limit (estimate). The design is flat, so the whole limit belongs to this
-level. The sign-off run measures the drop with the activity of the workload
-run, from the pad pins as the only sources. The measured static drop and core
-power are from the sign-off run and go in this paragraph when it has
-finished. The die is filled to the density rules after routing.
+Before layout the core was estimated at about 20 mW at the typical corner:
+the SRAMs about 6 mW (about 110 pJ a write and 92 pJ a read, some 70
+million accesses a second), the clock network about 10 mW and the logic the
+rest. That is about 17 mA a rail, fed from eight pads, and we expected a
+static drop well under 1% against the 3% limit. The design is flat, so the
+whole limit belongs to this level.
+
+Sign-off run 7 measured Release 1.1 on the workload run, with extracted
+parasitics and the pad pins as the only sources. The core draws 14.52 mW from
+VDD at the typical corner: the clock tree 4.16 mW, the registers 9.05 mW and
+the other logic 1.16 mW. The SRAMs are counted at 0.14 mW by their Liberty
+views, which give an access only a few fJ. At the kit datasheet's 118 pJ an
+access (1024 x 64) and the workload's 26 million accesses a second over all
+ten, they draw 2.61 mW, and the core 16.98 mW. The estimate of the accesses was
+about two and a half times too high, and that of the clock network twice. The
+static drop is 0.15% (1.79 mV) on VDD and 0.10% (1.21 mV) on VSS. At the fast
+corner the core draws 20.68 mW with the SRAMs at the datasheet's energy, which
+is the figure for the supply design (15.7 mA). The I/O supply is in the
+integration notes (section Supplies). The die is filled to the density rules
+after routing.
 
 Fill
 ----
