@@ -290,7 +290,8 @@ specification. The change is made as an ECO on the routed Release 1.0
 database, so some rows are faults that a netlist patch can have and the RTL
 has not. Tests are runs of the ECO testbench, which adds ``+test=read_clear``
 to the top-level testbench, and the sign-off checks of the ECO layout. Their
-results are in the ECO's run record (``runs/19_eco_read_clear.rst``).
+results are in the ECO's run records (``runs/19_eco_read_clear.rst`` and
+``runs/20_signoff_run7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +311,11 @@ results are in the ECO's run record (``runs/19_eco_read_clear.rst``).
        write does, and the value read holds every earlier event.
      - ``+test=read_clear``, sustained workload with a read and clear of
        every counter at random times. For each counter the values read plus
-       its final value must equal the model's count, and reads in the cycle
-       of the counter's own event are counted and must occur.
+       its final value must equal the model's count. Events of all 16
+       counters are then made one at a time, and reads placed on an event's
+       own cycle must occur for each counter but FRAMES_ABORTED, whose
+       event follows the CONTROL write too closely for any read at the pins
+       (``runs/20_signoff_run7.rst``).
    * - E2
      - Each counter's clock gate is opened only by its event or its clear.
        A netlist patch that adds the read clear to the register inputs but

@@ -33,6 +33,8 @@ signoff run 5         sign-off         -0.263   -0.26    +0.038   0        0    
 ECO of Release 1.1    ECO, GDS         -0.263   -0.26    +0.038   \-       0     \-          ``19_eco_read_clear.rst``
 signoff run 6, ECO    sign-off         -0.263   -0.26    +0.038   \-       0     \-          ``19_eco_read_clear.rst``
 signoff run 6, 1.0    rebuilt, GDS     \-       \-       \-       0        \-    \-          ``19_eco_read_clear.rst``
+signoff run 7, ECO    sign-off         -0.263   -0.26    +0.038   \-       0     \-          ``20_signoff_run7.rst``
+signoff run 7, 1.0    sign-off         -0.263   -0.26    +0.038   0        0     \-          ``20_signoff_run7.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -73,3 +75,11 @@ ended when this was written, so its row has no figures of its own; its
 routed DEF is the same, byte for byte, as run 5's. ``signoff.csv`` holds
 the figures that run 6 recorded for the ECO, beside run 5's for Release
 1.0.
+
+Run 7 is ``make signoff`` from a clean clone of 5fa9d06. It rebuilt
+both routed databases, the same as in run 6, and ran the sign-off command
+to its end on the ECO's configuration and then on Release 1.0's, with the
+ECO's power check at the fast corner beside the first. Side by side, the
+two whole runs left too little memory (``20_signoff_run7.rst``).
+``signoff.csv`` holds the figures that run 7 recorded for all three
+configurations.

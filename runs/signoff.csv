@@ -29,3 +29,4 @@ kwango_eco1,setup_slack_ns,-0.262967
 kwango_eco1,synth_cells,20508
 kwango_eco1,timed_endpoints,48089
 kwango_eco1,wire_length_um,2.55038e+06
+kwango_eco1_fast,power_mw,75.5171
