@@ -14,11 +14,11 @@ Two runs side by side
 
 Before run 7, the two whole runs were tried side by side on run 6's build,
 at 6 threads each. Their main processes grew to 9 GB each in the first half
-hour and to 16 and 17 GB once the timing checks began. Fifty minutes in,
-with the layout checks starting their own processes, 2.4 GB of the
-machine's 47 GB were left, and a guard stopped the run of Release 1.0. The
-two runs therefore go one after the other. The fast-corner power run (14
-minutes, at most 3 GB) and the own checks go beside the first.
+hour and to between 14 and 20 GB two minutes later, and held 17 and 16 GB
+at 49 minutes. Fifty minutes in, with the layout checks starting their own
+processes, 2.4 GB of the machine's 47 GB were left, and a guard stopped the
+run of Release 1.0. The two runs therefore go one after the other. The
+fast-corner power run (14 minutes) and the own checks go beside the first.
 
 The read-and-clear run
 ----------------------
