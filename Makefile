@@ -19,14 +19,24 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS)
 
-.PHONY: all ci route flow-timing signoff power-by-supply handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets
+.PHONY: all ci route flow-timing signoff power-by-supply drc-extra handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets print-ci-lane-function print-ci-lane-layout
 all: ci
 
-CI_TARGETS := function reset-x synth floorplan place check-floorplan check-constraints early equivalence
-ci: $(CI_TARGETS)
+# CI: two lanes side by side (scripts/ci_lanes.sh), each target its own pass
+# or fail. The function lane is the sign-off command's design, testbench,
+# coverage and mutant checks; the layout lane takes the rest in order.
+CI_LANE_FUNCTION := function
+CI_LANE_LAYOUT := synth floorplan place check-floorplan check-constraints early equivalence reset-x eco-function
+CI_TARGETS := $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT)
+ci:
+	scripts/ci_lanes.sh $(BUILD)/ci
 
 print-ci-targets:
 	@echo $(CI_TARGETS)
+print-ci-lane-function:
+	@echo $(CI_LANE_FUNCTION)
+print-ci-lane-layout:
+	@echo $(CI_LANE_LAYOUT)
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -112,9 +122,13 @@ $(BUILD)/equivalence.done: $(STAMPS)/equivalence.sum $(RESULTS)/3_place.odb
 	touch $@
 
 # Function: the sign-off run of the design and testbench checks
+# With ten cores the testbench's simulator build and the mutants' run side by
+# side (four cores each, and one for the mutants' model proof); with eight
+# the second waits for the first, about 7 minutes.
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+FUNCTION_CORES ?= 10
 function:
-	signoff run signoff/kwango.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j 8
+	signoff run signoff/kwango.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(FUNCTION_CORES)
 
 # Four-state reset check: no control output of the chip is unknown after reset
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -176,34 +190,45 @@ own-checks: gds
 
 # Sign-off: every result from the committed files, the whole sign-off runs
 # of the ECO (Release 1.1) and of Release 1.0, the ECO's power at the fast
-# corner, and the own checks of both layouts. The routed database comes
+# and at the slow corner, and the own checks of both layouts. The routed database comes
 # first, since its floorplan step clears the results folder that the seal
 # ring is written to; the two fills then run side by side. The two whole
 # runs go one after the other: side by side, each main process held 16 to
 # 17 GB from half an hour in, and with the layout checks starting only
-# 2.4 GB of the machine's 47 GB were left. The fast-corner power run and the
-# own checks are small and go beside the first.
+# 2.4 GB of the machine's 47 GB were left. The power runs at the fast and
+# the slow corner, one after the other, and the own checks are small and go
+# beside the first.
 SIGNOFF_RUNS := $(BUILD)/signoff
 signoff:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory -j 2 gds eco-synth eco-gds
 	status=0; \
-	    signoff run signoff/kwango_$(ECO)_fast.toml --only power --out $(SIGNOFF_RUNS)/kwango_$(ECO)_fast -j 2 --record \
-	        > $(BUILD)/signoff_$(ECO)_fast.log 2>&1 & fast=$$!; \
+	    ( corners=0; for corner in fast slow; do \
+	        signoff run signoff/kwango_$(ECO)_$$corner.toml --only power --out $(SIGNOFF_RUNS)/kwango_$(ECO)_$$corner -j 2 --record \
+	            > $(BUILD)/signoff_$(ECO)_$$corner.log 2>&1 || corners=1; done; exit $$corners ) & fast=$$!; \
 	    $(MAKE) --no-print-directory eco-own-checks own-checks reset-x > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	    signoff run signoff/kwango_$(ECO).toml --out $(SIGNOFF_RUNS)/kwango_$(ECO) -j 8 --record \
 	        > $(BUILD)/signoff_$(ECO).log 2>&1 || status=1; \
 	    wait $$fast || status=1; wait $$own || status=1; \
 	    signoff run signoff/kwango.toml --out $(SIGNOFF_RUNS)/kwango -j 8 --record \
 	        > $(BUILD)/signoff_run.log 2>&1 || status=1; \
-	    for log in signoff_$(ECO) signoff_$(ECO)_fast signoff_run own_checks; do \
+	    for log in signoff_$(ECO) signoff_$(ECO)_fast signoff_$(ECO)_slow signoff_run own_checks; do \
 	        echo "=== $$log"; tail -40 $(BUILD)/$$log.log; done; \
 	    $(MAKE) --no-print-directory eco-timing power-by-supply || status=1; \
 	    exit $$status
 
-# Power of Release 1.1 by supply, at the typical and the fast corner
+# The kit's extra DRC rule sets on the filled GDS of Release 1.1, with the
+# main and density decks, in a run of their own; not part of make signoff,
+# since the command runs at most four decks at a time on this die and the
+# extra sets take hours. Each deck runs on one core.
+drc-extra: eco-gds
+	signoff run signoff/kwango_$(ECO)_drc.toml --only drc --out $(SIGNOFF_RUNS)/kwango_$(ECO)_drc -j 4 --record \
+	    > $(BUILD)/signoff_$(ECO)_drc.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff_$(ECO)_drc.log; exit $$status
+
+# Power of Release 1.1 by supply, at the typical, the fast and the slow corner
 power-by-supply:
 	python3 scripts/power_by_supply.py design.json $(SIGNOFF_RUNS)/kwango_$(ECO) $(SIGNOFF_RUNS)/kwango_$(ECO)_fast \
+	    $(SIGNOFF_RUNS)/kwango_$(ECO)_slow \
 	    > $(BUILD)/power_by_supply.txt; status=$$?; cat $(BUILD)/power_by_supply.txt; exit $$status
 
 # Hand-off views for chip integration, not part of CI

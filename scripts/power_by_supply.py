@@ -4,7 +4,9 @@
 power_by_supply.py DESIGN_JSON RUN [RUN ...]
 
 Each RUN is a sign-off output folder whose power check has run. The pad
-cells (sg13g2_IOPad*) count to IOVDD and every other instance to VDD.
+cells (sg13g2_IOPad*) count to IOVDD and every other instance to VDD. After
+a section for each run, a table gives the main figures with a column for
+each run.
 
 The SRAMs' Liberty views give them only a few fJ a toggle, so each SRAM is
 also given the energy of the kit's datasheet for every access, counted from
@@ -172,6 +174,7 @@ def pad_rows(pads, activity, periods):
 
 
 def report(folder, periods):
+    """Print the run's section and return its summary: (corner, [(figure, mW)])."""
     figures, instances, activity, corner = read_run(folder)
     pads = {name: row for name, row in instances.items() if PAD_CELL.match(row[0])}
     pad_w = sum(row[4] for row in pads.values())
@@ -186,6 +189,8 @@ def report(folder, periods):
     rows, above, borrowed = pad_rows(pads, activity, periods)
     pad_worst_w = supply_pads_w + sum(row[6] for row in rows)
     vdd_w = total_w - pad_w
+    pad_leakage_w = sum(row[3] for row in pads.values())
+    vdd_leakage_w = sum(row[3] for row in instances.values()) - pad_leakage_w
 
     print(f"run {folder} at {corner}")
     print(f"  sign-off figure       {figures['power_mw']:8.2f} mW  power_mw, both supplies")
@@ -193,12 +198,14 @@ def report(folder, periods):
     for part in ("clock", "sequential", "combinational", "macro"):
         print(f"    {part:<19} {figures[part + '_power_mw']:8.2f} mW")
     print(f"    leakage             {figures['leakage_power_mw']:8.2f} mW  of all instances, in the parts above")
+    print(f"    VDD leakage         {vdd_leakage_w * 1e3:8.2f} mW  of the instances on VDD")
     print(f"  VDD, SRAMs by sheet   {(vdd_w - sram_liberty_w + sram_sheet_w) * 1e3:8.2f} mW  "
           f"SRAMs {sram_sheet_w * 1e3:.2f} mW at the datasheet's energy an access, in place of "
           f"{sram_liberty_w * 1e3:.2f} mW")
     for name, cell, accesses, liberty_w, sheet_w in srams:
         print(f"    {name:<34} {accesses / 1e6:6.2f} Maccess/s {liberty_w * 1e3:7.3f} {sheet_w * 1e3:7.3f} mW")
     print(f"  IOVDD                 {pad_w * 1e3:8.2f} mW  pad drivers and receivers, at the workload")
+    print(f"    IOVDD leakage       {pad_leakage_w * 1e3:8.2f} mW  of the pad cells")
     print(f"  IOVDD worst           {pad_worst_w * 1e3:8.2f} mW  every signal pin at its highest toggle rate")
     if above:
         print(f"    at the workload's rate, which is above the interface's highest: {', '.join(above)}")
@@ -207,6 +214,17 @@ def report(folder, periods):
     for port, cell, toggles, dynamic, leakage, most, worst in sorted(rows, key=lambda row: -row[6]):
         print(f"    {port:<12} {cell:<22} {toggles / 1e6:8.3f} {most / 1e6:7.1f} Mtoggle/s "
               f"{(dynamic + leakage) * 1e3:8.3f} {worst * 1e3:8.3f} mW")
+    return corner, [("power_mw, both supplies", total_w), ("VDD", vdd_w),
+                    ("VDD, SRAMs by sheet", vdd_w - sram_liberty_w + sram_sheet_w), ("VDD leakage", vdd_leakage_w),
+                    ("IOVDD", pad_w), ("IOVDD leakage", pad_leakage_w), ("IOVDD worst", pad_worst_w)]
+
+
+def summary(columns):
+    print()
+    print("summary, mW")
+    print(f"  {'corner':<24}" + "".join(f" {corner:>17}" for corner, _ in columns))
+    for at, (name, _) in enumerate(columns[0][1]):
+        print(f"  {name:<24}" + "".join(f" {rows[at][1] * 1e3:17.3f}" for _, rows in columns))
 
 
 def main():
@@ -215,8 +233,7 @@ def main():
         return 2
     try:
         periods = read_periods(sys.argv[1])
-        for folder in sys.argv[2:]:
-            report(folder, periods)
+        summary([report(folder, periods) for folder in sys.argv[2:]])
     except (Missing, OSError, ValueError, KeyError) as error:
         print(f"power_by_supply: FAIL, {error}")
         return 1

@@ -1,7 +1,7 @@
 # Included by the top-level Makefile after the rules of Release 1.0's
 # layout, whose stamps it extends.
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-gds eco-picture eco-own-checks eco-reset-x eco-timing eco-function
+.PHONY: eco-source eco-synth eco-patch eco-route eco-gds eco-picture eco-own-checks eco-reset-x eco-timing eco-function eco-read-clear-seeds
 
 # ECO of Release 1.1: read-and-clear counters and revision ID 4B530002, as an ECO
 # on the routed database of Release 1.0
@@ -114,4 +114,9 @@ eco-timing: $(ECO_FILES)/final.def
 
 # Function of the patched copy: the sign-off run of its design and bench
 eco-function: $(ECO_SOURCE)/design.json
-	signoff run signoff/kwango_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO)_function -j 8
+	signoff run signoff/kwango_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO)_function -j $(FUNCTION_CORES)
+
+# The read_clear run of the patched copy at seeds 2 to 4 and at a 10 ns core
+# clock, beside the design's own runs, under the sign-off command
+eco-read-clear-seeds: $(ECO_SOURCE)/design.json
+	signoff run signoff/kwango_$(ECO)_seeds.toml --only bench --out $(BUILD)/signoff/$(ECO)_seeds -j $(FUNCTION_CORES) -v
