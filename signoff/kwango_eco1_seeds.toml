@@ -1,7 +1,10 @@
 # The read_clear run of Release 1.1's testbench at more seeds and at a 10 ns
-# core clock, as a second bench beside the design's own runs. make
-# eco-read-clear-seeds runs only the bench check of this configuration, with
-# its own output folder; every other setting is the ECO's.
+# core clock, as a second bench beside the design's own. The sign-off
+# command runs an extra bench in its coverage and mutant checks, not in its
+# bench check, and its coverage check fails unless every run of each bench
+# passes. make eco-read-clear-seeds runs only that check of this
+# configuration, with its own output folder; every other setting is the
+# ECO's.
 include = "signoff/kwango_eco1.toml"
 
 [[extra_bench]]

@@ -117,6 +117,8 @@ eco-function: $(ECO_SOURCE)/design.json
 	signoff run signoff/kwango_$(ECO).toml --only lock,design,bench --out $(BUILD)/signoff/$(ECO)_function -j $(FUNCTION_CORES)
 
 # The read_clear run of the patched copy at seeds 2 to 4 and at a 10 ns core
-# clock, beside the design's own runs, under the sign-off command
+# clock, under the sign-off command. Its coverage check runs every run of
+# the design's bench and of the extra one, and fails unless each passes;
+# each run's output is in build/signoff/eco1_seeds/coverage/.
 eco-read-clear-seeds: $(ECO_SOURCE)/design.json
-	signoff run signoff/kwango_$(ECO)_seeds.toml --only bench --out $(BUILD)/signoff/$(ECO)_seeds -j $(FUNCTION_CORES) -v
+	signoff run signoff/kwango_$(ECO)_seeds.toml --only coverage --out $(BUILD)/signoff/$(ECO)_seeds -j $(FUNCTION_CORES) -v
