@@ -149,33 +149,44 @@ loads, so it must not be read as core power. The table splits Release 1.1's
 power by supply (``make power-by-supply``, ``scripts/power_by_supply.py``).
 The pad cells count to IOVDD and every other cell to VDD.
 
-.. list-table:: Power of Release 1.1 by supply (sign-off run 7)
+.. list-table:: Power of Release 1.1 by supply (sign-off run 7 at the typical and fast corners, run 8 at the slow one)
    :header-rows: 1
-   :widths: 30 18 18 34
+   :widths: 26 14 14 14 32
 
    * - supply and case
-     - typical (1.2 V, 3.3 V)
-     - fast (1.32 V, 3.6 V)
+     - typical (1.2 V, 3.3 V, 25 C)
+     - fast (1.32 V, 3.6 V, -40 C)
+     - slow (1.08 V, 3.0 V, 125 C)
      - method
    * - VDD, workload
      - 14.52 mW
      - 17.73 mW
+     - 12.26 mW
      - the sign-off power check at each corner
    * - VDD, workload, SRAMs by datasheet
      - 16.98 mW
      - 20.68 mW
+     - 14.17 mW
      - the same, with each SRAM access at the kit datasheet's energy
+   * - VDD, leakage
+     - 0.015 mW
+     - 0.035 mW
+     - 0.083 mW
+     - the leakage of every instance on VDD in the same check
    * - IOVDD, workload
      - 45.83 mW
      - 57.79 mW
+     - 35.95 mW
      - the sign-off power check at each corner
    * - IOVDD, every signal pin at its highest rate
      - 193.61 mW
      - 239.39 mW
+     - 154.74 mW
      - each pad's measured power scaled to its pin's highest toggle rate
    * - sign-off figure ``power_mw``, both supplies
      - 60.35 mW
      - 75.52 mW
+     - 48.20 mW
      - the sign-off power check
 
 For the supply design we take the fast corner's worst cases: 20.68 mW from VDD
@@ -186,6 +197,14 @@ counted again at the datasheet's energy for each clock edge with the macro
 enabled (2.1 to 4.6 million accesses a second each in the workload). At the
 typical corner the clock tree draws 4.16 mW of VDD, the registers 9.05 mW, the
 other logic 1.16 mW and leakage 0.02 mW.
+
+A die at 125 C leaks 0.083 mW from VDD at the slow corner (run 8,
+``signoff/kwango_eco1_slow.toml``): 0.046 mW in the ten SRAMs, the same as
+their datasheets give at 1.08 V and 125 C, and 0.037 mW in the standard
+cells. That is under 1% of the core's power on the workload, so a hot die
+needs no more VDD than a cold one; the slow corner's lower supply and slower
+edges make its dynamic power the lowest of the three. The kit's pad views
+give the pad cells no leakage, so the IOVDD leakage is not known from them.
 
 The IOVDD worst case lets each packet bus output and ``cb_clav`` toggle in
 every cycle of its 100 MHz clock and ``pb_clk_out`` run at 100 MHz, every one

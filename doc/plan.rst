@@ -1179,7 +1179,12 @@ ten, they draw 2.61 mW, and the core 16.98 mW. The estimate of the accesses was
 about two and a half times too high, and that of the clock network twice. The
 static drop is 0.15% (1.79 mV) on VDD and 0.10% (1.21 mV) on VSS. At the fast
 corner the core draws 20.68 mW with the SRAMs at the datasheet's energy, which
-is the figure for the supply design (15.7 mA). The I/O supply is in the
+is the figure for the supply design (15.7 mA). Sign-off run 8 measured the
+slow corner at 125 C: 12.26 mW from VDD on the workload (14.17 mW with the
+SRAMs by datasheet), of which leakage is 0.083 mW, against 0.015 mW at the
+typical corner and 0.035 mW at the fast one. The ten SRAMs leak 0.046 mW of
+it, as their datasheets give, and the standard cells 0.037 mW; a hot die
+adds nothing that the grid must carry. The I/O supply is in the
 integration notes (section Supplies). The die is filled to the density rules
 after routing.
 

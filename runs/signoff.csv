@@ -30,3 +30,4 @@ kwango_eco1,synth_cells,20508
 kwango_eco1,timed_endpoints,48089
 kwango_eco1,wire_length_um,2.55038e+06
 kwango_eco1_fast,power_mw,75.5171
+kwango_eco1_slow,power_mw,48.2025
