@@ -35,6 +35,7 @@ signoff run 6, ECO    sign-off         -0.263   -0.26    +0.038   \-       0    
 signoff run 6, 1.0    rebuilt, GDS     \-       \-       \-       0        \-    \-          ``19_eco_read_clear.rst``
 signoff run 7, ECO    sign-off         -0.263   -0.26    +0.038   \-       0     \-          ``20_signoff_run7.rst``
 signoff run 7, 1.0    sign-off         -0.263   -0.26    +0.038   0        0     \-          ``20_signoff_run7.rst``
+run 8, extra DRC      DRC only         \-       \-       \-       \-       open  \-          ``21_run8.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -83,3 +84,12 @@ ECO's power check at the fast corner beside the first. Side by side, the
 two whole runs left too little memory (``20_signoff_run7.rst``).
 ``signoff.csv`` holds the figures that run 7 recorded for all three
 configurations.
+
+Run 8 is a set of runs of the sign-off command on Release 1.1's layout as
+0a1a8d8 builds it (both routed DEFs the same as run 7's): the drc check
+with the kit's extra rule sets (``signoff/kwango_eco1_drc.toml``), the
+power check at the slow corner (``signoff/kwango_eco1_slow.toml``) and the
+``read_clear`` run at seeds 2 to 4 and a 10 ns core clock
+(``signoff/kwango_eco1_seeds.toml``), with CI measured in its two lanes
+(``21_run8.rst``). ``signoff.csv`` adds the slow run's ``power_mw`` (the stopped DRC run recorded nothing). The DRC column is
+"open" because extra sets 0 and 4 were stopped before they ended.
