@@ -776,6 +776,13 @@ follows.
        the next ``cb_clk`` edge at the pin, so the ATM device must sample it
        with 0.26 ns less setup time than the budget gives. The typical and
        fast corners meet the budget.
+   * - the kit's extra DRC rule sets 0 and 4
+     - not ended after 239 minutes each on Release 1.1 and stopped (run 8);
+       sets 1, 2, 3 and 5, the main rules and density end with no marker
+     - The rules of set 0 (seal ring, implants, wells, devices, pads and
+       more) and the latch-up rules LU.c and LU.c1 of set 4 have no verdict
+       on this die. A foundry or chip-level DRC run with the full deck
+       would close them.
    * - ``pb_pa`` in the Liberty models
      - no check, because its capture clock returns through the
        ``pb_clk_out`` pad and a model can relate a check only to a clock pin
