@@ -14,16 +14,31 @@ ten single-port SRAMs and an 88-pad ring.
 The interface specification says what is seen at the pins and in the
 registers. This plan says how the chip does it, and derives the sizes and
 margins of the layout. Figures marked as estimates come from the kit's data
-and hand calculation. Measured figures name the run they come from. The first
-placement (run record First placement of the chip) took the RTL at
-``CQ_DEPTH`` 32 through synthesis and placement, and the CQ 48 placement (run
-record Core for CQ_DEPTH 48) did the same at 48 on the resized core. The clean
-rebuild takes the frozen RTL (see RTL freeze) from synthesis through the clock
-tree and routing to GDS. Its clock figures come from the clock report on
-extracted parasitics. Its path slacks come from the router's final report,
-which times the routed design without reading back its own extraction, and
-the sign-off run's slacks replace them. A figure that no run has given is
-marked as not measured.
+and hand calculation. Measured figures name the run they come from.
+
+Measured figures are those of the closing layout: the routed database of
+Release 1.0 that ``make route`` builds from ffa2264 on. It is the same byte
+for byte in sign-off runs 3 to 7 (run 3 with an older fill), in run 8 and in
+run 9, which rebuilt it in an empty build folder to take the figures of this
+plan (run record Figures of the closing layout). Release 1.1 is an ECO on
+that database that adds nine cells, and a figure of Release 1.1 is given
+where the ECO changes it. Path slacks come from the sign-off command's
+timing reports (sign-off run 7, which gives the same slacks in both
+releases) or from the bus plan, which measured every bus on the same layout
+with the extraction of sign-off run 3. Clock figures come from the
+project's clock report on extracted parasitics, in the own checks of
+sign-off run 7 and again in run 9. A figure that no run has given is marked
+as not measured.
+
+Three earlier builds appear only where they explain a decision, and each
+such figure is labelled with its build and followed by the closing figure.
+The first placement (run record First placement of the chip) took the RTL at
+``CQ_DEPTH`` 32 through synthesis and placement, and the CQ 48 placement
+(run record Core for CQ_DEPTH 48) did the same at 48 on the resized core.
+The clean rebuild (run record First route to GDS) took the frozen RTL (see
+RTL freeze) at commit 0948127 from synthesis through the clock tree and
+routing to GDS. Closure then changed the flow, the constraints and the pads,
+and replaced that layout.
 
 Data flow
 ---------
@@ -363,13 +378,20 @@ to give to hold delay. The kit has SRAM timing at all three corners, but its
 fast data is at -55 C rather than the -40 C of the cell library, and we time
 the fast corner with it as the nearest.
 
-In the clean rebuild the clock report puts each macro 0.36 to 0.69 ns ahead of
-its capture registers at the slow corner, more than planned (see Clock tree).
-The worst read is that of ``u_map`` into ``map_capture[29]``, with 7.69 ns of
-clock-to-output and +1.58 ns of slack at the slow corner, and it is also the
-worst ``core_clk`` path of the routed design. In the CQ 48 placement, with
-ideal clocks, the worst read had +0.73 ns. After hold repair no hold check
-fails at the fast corner, and the worst hold slack is +0.07 ns.
+In the closing layout the clock report puts each macro 0.345 to 0.921 ns
+ahead of its capture registers at the slow corner (run 9, as in the own
+checks of sign-off run 7), more than planned. The tree's slew aim of 0.13
+ns, taken to cut the hold cells into the SRAMs from 569 to 35, leaves the
+macros further ahead of their registers (run record Repair and clock
+buffers, and see Clock tree). The worst read is that of ``u_map`` into
+``map_capture[12]``, with 7.68 ns of clock-to-output and +1.548 ns of slack
+at the slow corner, and it is also the worst ``core_clk`` path of the routed
+design (sign-off run 7, both releases). With ideal clocks the CQ 48
+placement had given the worst read +0.73 ns, before the macros' early clock.
+Hold is met at the fast corner in both modes. The worst hold slack of the
+design is +0.038 ns, between two staging slices (``g_bank[2]`` to
+``g_bank[4]``), and the least into a macro +0.080 ns, from a slice of bank 2
+into ``A_DIN`` (sign-off run 7).
 
 Buffer and queue sizes
 ----------------------
@@ -599,9 +621,11 @@ The cell bus chain holds the storage of the cell FIFO (64 x 18 flip-flops),
 which is clocked by ``cb_clk``. We expected it to be the longest, at about
 1,300 flip-flops against about 1,100 on each core chain (estimate). Scan
 stitching balances the core chains, and they came out longest. The lengths
-below are those of the clean rebuild, the same as in the CQ 48 placement.
+below are those of the closing layout, as the floorplan check and the scan
+flush of run 9 count them in both releases (the same in the own checks of
+sign-off run 7, and in the clean rebuild and the CQ 48 placement before).
 
-.. list-table:: Scan chains (clean rebuild)
+.. list-table:: Scan chains (closing layout, run 9)
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -626,9 +650,12 @@ below are those of the clean rebuild, the same as in the CQ 48 placement.
      - 121
      - 4.8
 
-The eight chains hold all 7,823 flip-flops. A flush simulation of the routed
-netlist of the clean rebuild shifted a pattern through every chain and found
-no bit wrong.
+The eight chains hold all 7,823 flip-flops. The lockup latch ahead of the
+``pb_pa`` capture register on chain 6 (design review, row C2) adds no shift
+cycle and is not counted. The scan flush of the routed netlist of each
+release shifted a random pattern through every chain, 1,539 cycles from
+``cb_data[7:0]`` to ``pb_data[7:0]``, and found no bit wrong (run 9, and the
+own checks of sign-off run 7).
 
 Port timing
 -----------
@@ -677,60 +704,100 @@ measured.
 
 .. list-table:: Port slacks as measured (ns)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - check
      - CQ 48 placement, ideal clocks
      - CQ 48 placement, through the pads
-     - clean rebuild, routed
+     - clean rebuild, routed, the router's report
+     - closing layout, sign-off run 7
    * - ``cb_clav`` setup, slow
      - -0.08
      - -1.08
      - -0.60
+     - -0.263
+   * - cell bus input setup, slow
+     - not measured
+     - not measured
+     - not measured
+     - +0.08 (``cb_data[2]``)
    * - packet bus output setup, slow
      - -0.37
      - +3.54
      - +1.26
+     - +1.44 (``pb_data[2]``)
    * - packet bus output hold, fast
      - +1.50
      - -0.44
      - +0.33
+     - +0.32 (``pb_enb_n``)
    * - ``pb_pa`` on ``pb_clk_fb`` setup, slow
      - +3.86
      - +3.46
      - -1.49, not valid (see below)
+     - +0.28
+   * - ``pb_pa`` on ``pb_clk_fb`` hold, fast
+     - not measured
+     - not measured
+     - not measured
+     - +1.02
+   * - ``spi_mosi`` setup, slow
+     - not measured
+     - not measured
+     - not measured
+     - +23.04
+   * - ``spi_miso`` output setup, slow
+     - not measured
+     - not measured
+     - not measured
+     - +20.83
 
 "Through the pads" propagates each clock through its pads over the still
-unbuffered clock net. The slacks of the cell bus inputs and the SPI ports were
-not measured, because these reports list only the worst path of each clock,
-and for those clocks it lies elsewhere.
+unbuffered clock net. The placement and clean rebuild reports list only the
+worst path of each clock, so they give no figure for the cell bus inputs
+and the SPI ports, whose clocks have their worst path elsewhere. The last
+column is the same in both releases, and the bus plan (section Pad paths)
+gives the same slacks from the extraction of sign-off run 3, with the hold
+of the cell bus inputs (+1.99 ns) and of ``cb_clav`` (+1.58 ns), which the
+sign-off reports do not list.
 
 We keep the ``cb_clav`` limit. The fastest structure puts the register beside
 its pad, clocked straight from the ``cb_clk`` pad ahead of the cell bus tree,
 and it still cannot close the path, so ``cb_clav`` stays a listed miss with its
-measured figure. In the clean rebuild it misses by 0.60 ns at the slow corner,
-more than the estimate. The clock reaches the register 0.21 ns after the pin,
-the register takes 0.42 ns, two inverters 0.19 ns and the output pad 4.50 ns.
-The sign-off run gives the final figure.
+measured figure. In the closing layout it misses by 0.263 ns at the slow
+corner (sign-off run 7, both releases), more than the estimate. The clock
+reaches the register 0.15 ns after the pin, the register takes 0.36 ns, two
+inverters 0.15 ns and the output pad 4.31 ns into the 10 pF load, 4.98 ns
+against the 4.72 ns left. The larger flop and the flop driving the pad
+straight that were tried came out worse (run record cb_clav output budget).
 
 The cell bus inputs are captured beside their pads, and the pads run the
 length of the west edge, so the ``cb_clk`` tree is a spine up the west strip.
 Its insertion at the fast corner must stay under the 1.0 ns minimum input
 delay less the hold time, or the inputs get hold delay, which their setup
-margin pays for easily.
+margin pays for easily. In the closing layout the placer put the input
+registers in the middle band, 0.4 to 0.7 mm east of the pad column, and the
+pad nets carry 125 delay cells for the hold of the shift mode. The worst
+input keeps +0.08 ns of setup at the slow corner (``cb_data[2]`` through
+eight delay cells) and the inputs hold with +1.99 ns at the fast one (bus
+plan, section Pad paths; sign-off run 7 gives the same setup).
 
 Under 5% derating the data and forwarded-clock pads of the packet bus do not
 cancel, and output hold at the fast corner comes to about -0.43 ns. We add
 about 0.45 ns of delay on each of the 20 packet bus outputs, which leaves
-setup with about 3.3 ns. In the clean rebuild hold repair left +0.33 ns of hold
-at the fast corner but only +1.26 ns of setup at the slow corner, because it
-put three delay cells of 2.2 ns in all on the worst output (``pb_mod``).
+setup with about 3.3 ns. In the closing layout hold repair left +0.32 ns of
+hold at the fast corner (``pb_enb_n``) and +1.44 ns of setup at the slow
+corner, less than planned, because the worst output (``pb_data[2]``) carries
+three delay cells (sign-off run 7; bus plan, section Pad paths).
 
 ``pb_pa`` misses setup when captured on ``pb_clk``, because it is timed to the
 forwarded clock. It is captured instead on ``pb_clk_fb``, the clock fed back
 through the input side of the ``pb_clk_out`` pad, and passed to ``pb_clk`` at
 the fixed phase. The transfer has about 5 ns of setup at the slow corner, and
-its hold is safe because the fed-back edge lags ``pb_clk`` by 2 to 5 ns. Hold
+its hold is safe because the fed-back edge lags ``pb_clk`` by 2 to 5 ns
+(estimates). In the closing layout the fed-back clock reaches the capture
+register 5.47 ns after the ``pb_clk`` pin at the slow corner, and the
+transfer to ``pa_q`` keeps +3.76 ns of setup (sign-off run 7). Hold
 at the capture register needs a little delay on ``pb_pa``, which its setup
 margin pays for. The extra register costs one cycle of back-pressure reaction,
 which the stop margin of the packet bus (the interface specification, section
@@ -738,10 +805,15 @@ Packet bus) absorbs.
 
 The placement runs time this path with the pad delays in, at +3.46 ns through
 the pads in the CQ 48 placement. The router's final report of the clean
-rebuild gives -1.49 ns, but there the fed-back clock starts at the
-``pb_clk_out`` pad with no source latency, while the launch carries 5.65 ns of
-clock network delay. That report therefore does not time the path as built,
-and the routed figure is left to the sign-off run.
+rebuild gave -1.49 ns, but there the fed-back clock started at the
+``pb_clk_out`` pad with no source latency, while the launch carried 5.65 ns
+of clock network delay. That report did not time the path as built, and the
+layout flow now starts the fed-back clock at the pad's core-side pin
+(design review, row C4). Sign-off, which follows the clock out through the
+pad and back, gives the closing layout +0.28 ns of setup at the slow corner
+and +1.02 ns of hold at the fast one (sign-off run 7). ``pb_pa`` reaches the
+capture register, 760 um north and 195 um west of its pad, through five
+delay cells (bus plan, section Pad paths).
 
 SPI inputs are launched by the master on the falling edge and sampled on the
 rising edge. ``spi_miso`` changes after the rising edge that samples the last
@@ -791,10 +863,12 @@ the synthesized netlist at 48. The core is 1.4 times as tall as it is wide,
 with the long side north-south, and starts at 53.0% utilization on the
 synthesized netlist. The floorplan check measured 53.9% on the CQ 48
 placement, whose buffers and tie cells add to the cell area, and 56.1% with
-each scan flop at its own size. After routing the standard cells of the clean
-rebuild take 709,488 um2, or 23.5% of the core outside the macros, so the cell
-areas are far from full. The limits are pin access and routing at the macro
-edges, which set the channel widths below.
+each scan flop at its own size. On the placement of the closing layout it
+measures 54.0% and 56.1% (run 9). After routing the 29,517 standard cells of
+the closing layout take 697,484 um2, or 23.1% of the core outside the
+macros, in the router's final report (run 9; Release 1.1 adds nine cells and
+89 um2), so the cell areas are far from full. The limits are pin access and
+routing at the macro edges, which set the channel widths below.
 
 Around the core we allow 60 um for the core ring and its straps to the supply
 pads, 180 um for the pad cells and 140 um for the bond pads outside them and
@@ -893,12 +967,13 @@ were kept at 180 um.
    * - CQ 48 placement
      - no overflow, hottest along the pin edges and in the 20 um slots
        between banks
-   * - clean rebuild, after the clock tree and repair
-     - 7 gcell edges over the adjusted capacity by 8 tracks in all, each with
-       free tracks left, and no edge over rows 1 and 2 or the south channel.
-       Four edges lie at the pin edge of banks 4 and 5, three of them in the
-       slot between the two, and three in the north channel. Detailed routing
-       ends with no violations.
+   * - closing layout (run 9), after the clock tree and repair
+     - 9 gcell edges over the adjusted capacity by 10 tracks in all (11 by 11
+       tracks at the first global route), each with free tracks left, and no
+       edge over rows 1 and 2 or the south channel. Three edges lie at the
+       pin edge of banks 4 and 5, two of them in or beside the slot between
+       the two, and six in the north channel near the gap between the two
+       context banks. Detailed routing ends with no violations.
 
 Where the units sit
 ~~~~~~~~~~~~~~~~~~~
@@ -924,6 +999,23 @@ Where the units sit
   station, the egress reader, the serializer, the packet FIFO and the packet
   bus logic, with the output registers beside their pads.
 
+The floorplan fixes the macros and the pads, and the placer places the
+logic by its nets. In the closing layout it follows this plan for the
+context loop, the tables, the capture registers and slices and the packet
+bus registers, which sit in the east strip about 165 um west of their pads.
+It departs from it in four places (bus plan, section Stations):
+
+- the cell bus input registers sit in the middle band, 0.4 to 0.7 mm east
+  of their pads, while the ``cb_clav`` register sits beside its pad;
+- the parse stage's word register sits in the middle band over bank 4,
+  about 320 um west of the centre of the rows;
+- the return station sits in the south channel between banks 0 to 3, with
+  the serializer's ``rest_data`` beside it and its ``out_word`` in the
+  middle band;
+- the egress reader's state sits in the middle band east of the centre, and
+  its ``read_block`` beside the allocator's ``free_head`` in the free part
+  of the north inner row.
+
 Word broadcast
 ~~~~~~~~~~~~~~
 
@@ -937,76 +1029,93 @@ banks 4 and 5, crosses rows 3 and 2 on TopMetal1 at the centre of the rows
 (about 700 um), and runs along the south channel to the slices of banks 0 to
 3. The six-bank write enable travels with it.
 
+In the closing layout the broadcast does not cross at one place. The word
+bits pass 120 repeaters and cross rows 3 and 2 on TopMetal1 in vertical runs
+spread from x 688 to 2,022 um (die coordinates), with 13.7 of their 15.6 mm
+of TopMetal1 over the macros. The longest net is 1,559 um, and the worst
+bit keeps +4.54 ns of setup at the slow corner and +0.21 ns of hold at the
+fast one (bus plan, section Routes and margins).
+
 Bus plan
 ~~~~~~~~
 
 The table lists each long bus with its registers at either end (stations),
-its layers and its estimated length. The routed length and the slow-corner
-slack of each bus were not measured in the clean rebuild.
+its planned layers and its estimated length. Beside the estimate it gives
+the longest routed net and the worst slack of the closing layout, setup at
+the slow corner and hold at the fast one, as the bus plan measured them
+(section Routes and margins, which gives each leg of a bus with its wire by
+layer and its mean net length). A routed net is counted whole, with any
+branch to a load outside the bus. The bus plan does not cover the cell FIFO
+to parse bus, the word stream north and the descriptor push and pop, so
+those four are not measured. Every bus that the table measures keeps at
+least +3.08 ns of setup and +0.21 ns of hold. The tightest core legs are
+not in the table: the mapping table's read (+1.55 ns, see Memories) and the
+context loop from the capture registers through the forwarding mux and the
+CRC step (+2.45 ns, bus plan).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 34 18 9 9
+   :widths: 16 7 25 14 14 24
 
    * - bus
      - nets
      - stations
      - layers
-     - length (mm)
-     - slack (ns)
+     - length (mm), estimate / longest routed net
+     - setup, slow / hold, fast (ns)
    * - cell FIFO to parse
      - 20
      - FIFO read side (west strip), parse input register
      - Metal3, Metal5
-     - 0.9
+     - 0.9 / not measured
      - not measured
    * - word broadcast
      - about 30
      - parse output register, six staging slices
      - Metal5, TopMetal1
-     - 2.4
-     - not measured
+     - 2.4 / 1.56
+     - +4.54 / +0.21
    * - context and mapping address
      - 12
      - word-2 register, SRAM inputs of ``u_ctx0``, ``u_ctx1``, ``u_map``
      - Metal4, TopMetal1, Metal5
-     - 1.6
-     - not measured
+     - 1.6 / 1.35
+     - +3.62 / +0.43 to the context banks, +4.98 / +0.40 to ``u_map``
    * - word stream north
      - 18
      - parse output register, CRC delay line
      - Metal4, TopMetal1
-     - 1.2
+     - 1.2 / not measured
      - not measured
    * - read address
      - 14
      - egress reader, bank input registers
      - Metal3, Metal4, Metal5
-     - 2.0
-     - not measured
+     - 2.0 / 2.94
+     - +3.08 / +0.29
    * - read return
      - 64
      - six capture registers, return station, serializer
      - Metal3, Metal4, Metal5
-     - 2.0
-     - not measured
+     - 2.0 / 1.69
+     - +4.27 / +0.26 into the return station, +6.46 / +0.21 on to the serializer
    * - link table to egress reader
      - 24
      - egress reader, ``u_link`` inputs and capture
      - Metal4, Metal5
-     - 1.0
-     - not measured
+     - 1.0 / 0.94
+     - +4.16 / +0.39 into the link inputs, +6.98 / +0.26 from the capture
    * - descriptor push
      - 64
      - reassembly outcome register, completion queue
      - Metal4, Metal5
-     - 0.9
+     - 0.9 / not measured
      - not measured
    * - descriptor pop
      - 64
      - completion queue, egress reader
      - Metal3, Metal5
-     - 0.6
+     - 0.6 / not measured
      - not measured
 
 Pad ring
@@ -1083,14 +1192,15 @@ the far corner. The farthest sink is about 2.6 mm from the root.
 That leaves about 0.9 ns of the 3.5 ns limit. Each SRAM hangs on one branch
 with its capture registers, tapped a level above them (see Memories).
 
-In the clean rebuild the trunk has three buffers and ends at the centre of the
-middle band. The clock report measures the routed tree with extracted
-parasitics from the ``core_clk`` pin, and gives the same figures in ``func``
-and ``shift``. Skew is taken over the 6,415 core flip-flops, and each SRAM's
-advance is the mean clock arrival at its capture registers less the arrival
-at the macro.
+In the closing layout the trunk has three ``sg13g2_buf_16`` buffers and ends
+at the centre of the middle band (sign-off run 7's timing report). The clock
+report measures the routed tree with extracted parasitics from the
+``core_clk`` pin, and gives the same figures in ``func`` and ``shift`` and
+in both releases. Skew is taken over the 6,415 core flip-flops, and each
+SRAM's advance is the mean clock arrival at its capture registers less the
+arrival at the macro.
 
-.. list-table:: Core clock in the clean rebuild (clock report)
+.. list-table:: Core clock in the closing layout (clock report, run 9 and the own checks of sign-off run 7)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -1099,21 +1209,25 @@ at the macro.
      - skew over the flip-flops (ns)
      - SRAM advance (ns)
    * - slow
-     - 1.738
-     - 0.363
-     - 0.359 to 0.686
+     - 1.755
+     - 0.397
+     - 0.345 to 0.921
    * - typical
-     - 1.107
-     - 0.234
-     - 0.225 to 0.433
+     - 1.115
+     - 0.248
+     - 0.221 to 0.587
    * - fast
-     - 0.749
-     - 0.154
-     - 0.153 to 0.294
+     - 0.758
+     - 0.166
+     - 0.148 to 0.396
 
 The insertion stays well inside the 3.5 ns limit and the skew inside 0.7 ns.
-The payload banks are clocked furthest ahead (0.67 to 0.69 ns at the slow
-corner) and ``u_link`` least (0.36 ns).
+The payload banks are clocked furthest ahead (0.80 to 0.92 ns at the slow
+corner), ``u_link`` next (0.72 ns), the context banks 0.42 and 0.50 ns and
+``u_map`` least (0.345 ns). The clean rebuild, with a tighter slew aim, had
+0.36 to 0.69 ns at the slow corner and 0.363 ns of skew (run record First
+route to GDS); the slew aim of the closing flow trades skew that no limit
+needs for fewer hold cells (run record Repair and clock buffers).
 
 ``cb_clk`` enters at the southwest corner and runs as a spine up the west
 strip, ``pb_clk`` at the southeast corner as a spine up the east strip.
@@ -1157,8 +1271,9 @@ pad ring.
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um. The ring lines and the straps keep 5 um everywhere,
 even where the rule does not bind, and the stubs from the core supply pads to
-the ring are drawn the same way. The spacing check on the final GDS of the
-clean rebuild passes over 439 TopMetal2 polygons, 430 of them wider than 5 um.
+the ring are drawn the same way. The spacing check on the filled GDS of the
+closing layout passes over 439 TopMetal2 polygons, 430 of them wider than
+5 um, in both releases (run 9, as in the own checks of sign-off run 7).
 The Metal5 pitch puts at least two pairs over the band near each macro's pin
 edge, where the macro brings up only VDD.
 
@@ -1179,7 +1294,7 @@ ten, they draw 2.61 mW, and the core 16.98 mW. The estimate of the accesses was
 about two and a half times too high, and that of the clock network twice. The
 static drop is 0.15% (1.79 mV) on VDD and 0.10% (1.21 mV) on VSS. At the fast
 corner the core draws 20.68 mW with the SRAMs at the datasheet's energy, which
-is the figure for the supply design (15.7 mA). Sign-off run 8 measured the
+is the figure for the supply design (15.7 mA). Run 8 measured the
 slow corner at 125 C: 12.26 mW from VDD on the workload (14.17 mW with the
 SRAMs by datasheet), of which leakage is 0.083 mW, against 0.015 mW at the
 typical corner and 0.035 mW at the fast one. The ten SRAMs leak 0.046 mW of
@@ -1194,32 +1309,46 @@ Fill
 Fill is added to the streamed GDS by ``scripts/fill.py``, in the top cell and
 on each layer's filler datatype (22), from 10 um inside the seal ring's
 opening. The density rules come from the kit's layout rules (sections 5.6,
-5.9, 5.16 to 5.18, 5.22 and 5.25):
+5.9, 5.16 to 5.18, 5.22 and 5.25). The drawn densities without fill were
+measured once, on the layout of 35736a2 before closure, when the fill was
+designed, and they explain the design below; they were not measured again
+on the closing layout. The last column is the density deck's own report on
+the filled GDS of the closing layout in sign-off run 7 (Release 1.1 and run
+8 the same, but Metal5 at 53.96%).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 18 20 21 21
 
    * - layer
      - global density
      - any 800 x 800 um window
      - drawn alone (35736a2)
+     - filled, global (closing layout, sign-off run 7)
    * - Activ
      - 35 to 55%
      - 25 to 65%
      - 29.0%
+     - 36.50%
    * - GatPoly
      - at least 15%
      - \-
      - 12.0%
+     - 16.47%
    * - Metal1 to Metal5
      - 35 to 60%
      - 25 to 75%
      - under 15% in the middle band
+     - 43.70% (Metal2) to 53.97% (Metal5)
    * - TopMetal1, TopMetal2
      - 25 to 70%
      - \-
      - \-
+     - 42.66% and 44.18%
+
+The density deck ends with no marker in sign-off runs 4 to 7 and in run 8,
+windows included. The lowest and highest windows were measured only on 35736a2
+(run record DRC of the filled GDS).
 
 The front end is the tight part. Activ and GatPoly fill may not lie over any
 cell, pad or macro, and outside the cells (with 1.5 um kept clear of their
@@ -1277,12 +1406,14 @@ Sizes
      - not counted by unit
    * - repair and tree buffers
      - about 5,000
-     - 9,321 after routing (clean rebuild), counted by the router as 2,242
-       clock buffers, 5,301 repair buffers and 1,778 repair inverters
+     - 8,671 after routing in the closing layout, counted by the router's
+       final report as 410 clock buffers, 1,582 clock inverters, 4,860 repair
+       buffers and 1,819 repair inverters (run 9)
    * - total
      - about 32,000
-     - 18,159 standard cells at synthesis with 32 entries (first placement),
-       30,065 after routing with 48 (clean rebuild)
+     - 18,159 standard cells at synthesis with 32 entries (first placement);
+       with 48, 29,517 standard cells after routing in the closing layout
+       and 29,526 in Release 1.1 (run 9, fill and antenna diodes aside)
 
 The estimate comes to about 32,000 cells with about 7,100 flip-flops, about
 1,000 more than planned because the cell FIFO holds 64 words rather than 32.
@@ -1315,9 +1446,14 @@ size of the frozen netlist and the outline that it sets.
    * - standard-cell area at synthesis
      - 505,350 um2
      - synthesis of the frozen RTL
+   * - cells at synthesis for the closing layout
+     - 20,491, of which 20,393 standard cells (507,452 um2), 10 SRAMs and
+       88 pads, with 7,823 registers
+     - synthesis in run 9 of Release 1.0's RTL and constraints
    * - standard cells after routing
-     - 30,065
-     - clean rebuild, the router's final report
+     - 29,517 in the closing layout (29,526 in Release 1.1), against
+       30,065 in the clean rebuild
+     - the router's final report: run 9 and the clean rebuild
    * - core
      - 1,955.04 x 2,736.72 um, 5.350 mm2
      - 53% at 1.4:1, see Core and die
@@ -1325,8 +1461,9 @@ size of the frozen netlist and the outline that it sets.
      - 2,716 x 3,500 um, 9.506 mm2
      - core with about 380 um on each side, see Core and die
    * - starting utilization
-     - 53.9%, and 56.1% with the scan flops at their own size
-     - floorplan check, CQ 48 placement
+     - 54.0%, and 56.1% with the scan flops at their own size (53.9% and
+       56.1% in the CQ 48 placement)
+     - floorplan check on the placement of the closing layout (run 9)
 
 The CQ 48 placement counted 20,353 cells at synthesis, on the RTL before the
 last change, which keeps the soft resets out of the reset synchronizers in
@@ -1334,4 +1471,10 @@ scan mode. The registers are the same 7,823 in both.
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The change's record says which of the three it is and names
-the report, the review row or the test.
+the report, the review row or the test. Release 1.0 has one such change:
+35736a2 takes the reset off the ``pb_pa`` capture register, after the first
+whole sign-off run failed removal on it (run record Sign-off runs). The
+closing layout's synthesis counts 121 cells more than the freeze's, with the
+same registers, after that change and the constraint changes of closure;
+the difference was not traced cell by cell. Release 1.1 changes the
+register file by an ECO (run record ECO of Release 1.1).
