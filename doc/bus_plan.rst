@@ -11,7 +11,10 @@ which layers it is routed on, how long it is, how much setup margin it keeps
 at the slow corner and how much hold at the fast one. Every figure comes from
 ``scripts/bus_plan.tcl`` on the closing layout, that of commit ``ffa2264``
 (sign-off run 3), with its final DEF and the sign-off run's extraction of the
-same layout.
+same layout. That routed DEF is the same byte for byte in sign-off runs 4 to
+7, run 8 and run 9, and Release 1.1's ECO touches none of these buses. The
+pad legs' setup and the hold of the packet bus and ``pb_pa`` are also in the
+timing reports of sign-off run 7, with the same figures.
 
 Method
 ------

@@ -10,7 +10,10 @@ the top-level testbench, named by their ``+test=`` argument. Block
 conservation (every block free, in an open frame or queued, and none twice) is
 checked at the end of every bench run. For R9 to R12 the last column also
 gives the measured figures, each with the run that gave it, and the runs are
-named as in the plan.
+named as in the plan (at its head). The last figure of each is that of the
+closing layout, the routed database of Release 1.0 that Release 1.1 keeps,
+with the run that last measured it; earlier figures show how the fix was
+reached.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +106,9 @@ named as in the plan.
      - placement run, slow-corner timing of ``cb_clav``, and the sign-off run.
        Measured: -0.08 ns with ideal clocks and -1.08 ns through the
        unbuffered pad net (CQ 48 placement), -0.60 ns routed with the register
-       clocked from the pad (clean rebuild). The sign-off run gives the final
-       figure.
+       clocked from the pad (clean rebuild, the router's report). Closing
+       layout: -0.263 ns at the slow corner in sign-off run 7, both releases,
+       listed in ``signoff/pending``.
    * - R10
      - ``pb_pa``, timed to ``pb_clk_out`` and captured on ``pb_clk``, misses
        setup by 0.17 to 0.30 ns through the input pad's falling delay.
@@ -117,8 +121,10 @@ named as in the plan.
        (run record The forwarded packet bus clock), +3.46 ns through the pads
        (CQ 48 placement). The routed -1.49 ns of the clean rebuild is not
        valid, because that report starts the fed-back clock at the
-       ``pb_clk_out`` pad with no source latency. The routed figure and the
-       overload test are from the sign-off run.
+       ``pb_clk_out`` pad with no source latency (row C4). Closing layout:
+       +0.28 ns of setup at the slow corner and +1.02 ns of hold at the fast
+       one in sign-off run 7, both releases; ``+test=overload`` passes in the
+       same run's bench.
    * - R11
      - Packet bus output hold at the fast corner is -0.43 ns, because the data
        and forwarded-clock pads do not cancel under 5% derating.
@@ -126,9 +132,10 @@ named as in the plan.
      - About 0.45 ns of delay on the packet bus outputs, with about 3.3 ns of
        setup left.
      - placement run, fast-corner output hold of the packet bus. Measured:
-       -0.44 ns through the pads before repair (CQ 48 placement), +0.33 ns
-       after hold repair with +1.26 ns of setup left at the slow corner
-       (clean rebuild).
+       -0.44 ns through the pads before repair (CQ 48 placement). Closing
+       layout: +0.32 ns after hold repair (``pb_enb_n``), with +1.44 ns of
+       setup left at the slow corner (``pb_data[2]``), in sign-off run 7,
+       both releases.
    * - R12
      - Five macro rows, a 700 um band and two 200 um channels leave too little
        height for halos, and a 384-bit write bus over rows 2 and 3 would take
@@ -139,9 +146,11 @@ named as in the plan.
        fed by a 16-bit word broadcast.
      - placement run, congestion map and global-route overflow over the south
        rows. Measured: no overflow at placement (first placement, CQ 48
-       placement). In the clean rebuild the global route leaves 7 gcell edges
-       over the adjusted capacity by 8 tracks in all, none over rows 1 and 2
-       or the south channel, and detailed routing ends with no violations.
+       placement). Closing layout (run 9): the global route leaves 9 gcell
+       edges over the adjusted capacity by 10 tracks in all, each with free
+       tracks, none over rows 1 and 2 or the south channel, and detailed
+       routing ends with no violations; sign-off run 7's routing check passes
+       6 of 6 items in both releases.
    * - R13
      - Lesser cases. Soft resets joined after the ``reset_sync`` release
        asynchronously and can reset a chain in shift. A full queue with a pop
@@ -261,7 +270,8 @@ it.
      - blocking
      - The fill keeps clear of every level of the pad, corner and I/O filler
        hierarchy. The signal ports are drawn on the bond pads' TopMetal1.
-     - sign-off LVS (28 of 28) and routing (6 of 6) in run 3
+     - sign-off LVS (28 of 28) and routing (6 of 6), first in run 3 and last
+       in sign-off run 7, both releases
    * - C6
      - Sign-off timed the pads with the platform's 1.35 V and 1.65 V views,
        which hid a 0.26 ns miss on ``cb_clav`` and a 0.07 ns miss on the
@@ -270,7 +280,9 @@ it.
      - The pads' views of each corner's own supply are named in the sign-off
        configuration. Each scan input has its own buffer off the cell bus
        pin. ``cb_clav`` stays a listed miss, as the plan expected.
-     - sign-off slack in run 3, ``doc/bus_plan.rst``
+     - sign-off slack, first in run 3 and last in sign-off run 7 (both
+       releases, -0.263 ns on ``cb_clav``, +0.08 ns on the cell bus inputs),
+       ``doc/bus_plan.rst``
    * - C7
      - The fill missed the density rules: Activ 32.45% and GatPoly 13.10%
        globally, Metal1 and Metal2 just under 35%, and 47 windows of
@@ -279,7 +291,8 @@ it.
      - Activ fill stacks under GatPoly fill between the cells, and the metal
        fill adds narrow shapes along the routing tracks, 0.6 um from the
        wires.
-     - sign-off DRC (density) in run 4
+     - sign-off DRC (density), first in run 4 and last in sign-off run 7
+       (both releases) and run 8 (Release 1.1), no marker
 
 Read and clear of Release 1.1
 -----------------------------

@@ -319,10 +319,12 @@ budgets below count from the rising clock edge at the clock's own pin.
      - inputs change up to 10 ns after a clock edge, outputs valid 10 ns
        before the next edge
 
-The slack at each pin in sign-off run 3 (the closing layout of ffa2264,
-whose routed DEF runs 4 and 5 rebuilt unchanged) is below, setup at the slow corner and hold at the fast one. The cell bus, packet
-bus and pb_pa figures are the bus plan's, which agree with the run's reports.
-A hold of "met" lies above the run's worst hold slack of any path.
+The slack at each pin on the closing layout is below, setup at the slow
+corner and hold at the fast one, from the timing reports of sign-off run 7,
+which give the same figures in both releases. The sign-off reports do not
+list the hold of the cell bus inputs and of ``cb_clav``, which come from the
+bus plan's extraction of the same layout (sign-off run 3). A hold of "met"
+lies above the run's worst hold slack of any path (+0.038 ns).
 
 .. list-table::
    :header-rows: 1
@@ -626,9 +628,9 @@ Chain i enters on ``cb_data[i]`` and leaves on ``pb_data[i]``.
      - 0
      - at the shift rate, not timed
 
-The chain lengths are those that the scan stitching recorded for the layout
-of 35736a2. The lockup latch of chain 6 is not counted, because it adds no
-shift cycle.
+The chain lengths are those of the closing layout, as the floorplan check
+and the scan flush count them in run 9, the same in both releases. The
+lockup latch of chain 6 is not counted, because it adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -681,9 +683,10 @@ passes data only while ``pb_clk`` is low.
 
 The SRAMs are disabled during shift, and their BIST inputs are tied inactive,
 so the memories have no test access from the pins. No test patterns are
-delivered. A shift simulation through all eight chains passed on the routed
-netlist, and again after the lockup latch was added. The longest chains take
-1,283 shift cycles, 51.3 us at 25 MHz.
+delivered. The scan flush, a shift simulation of the routed netlist that
+passes a random pattern through all eight chains, finds no bit wrong in
+either release (run 9, and the own checks of sign-off run 7). The longest
+chains take 1,283 shift cycles, 51.3 us at 25 MHz.
 
 Hand-off views
 --------------
@@ -693,8 +696,10 @@ layout in ``build/kwango_eco1/``, and ``make handoff RELEASE=1.0`` those of
 Release 1.0 in ``build/kwango/``. The two releases have the same pads, LEF
 abstract, constraints and pad list. Release 1.1's netlist has the nine
 cells of the ECO, and its timing models differ from Release 1.0's by at
-most 6 ps in any table entry (slow corner), because the ECO loads the SPI
-command bits and reroutes a few nets.
+most 6.3 ps in any table entry at the slow corner (3.5 ps typical, 1.9 ps
+fast), in each case in the minimum period of ``spi_sclk``, because the ECO
+loads the SPI command bits and reroutes a few nets (run 9,
+``scripts/compare_liberty.py``).
 
 .. list-table::
    :header-rows: 1
@@ -739,9 +744,11 @@ and keep the resistance, as the sign-off run does.
 The Liberty models hold ``test_mode`` and ``scan_en`` at 0. They carry no
 derates and no timing exceptions, so the SDC's 5% derates, its multicycle
 path from ``spi_cs_n`` to ``spi_miso`` and its bounds apply on top. The
-models have no check on ``pb_pa`` (see Open items). Against flat timing of
-the same layout the models are within 0.23 ns at each port check, and at most
-10 ps optimistic.
+models have no check on ``pb_pa`` (see Open items). The models were
+compared with flat timing once, on the layout of 35736a2 before closure:
+within 0.23 ns at each port check, and at most 10 ps optimistic (run record
+Hand-off views of 35736a2). That comparison was not made again on the
+closing layout, whose views the same scripts write.
 
 The SDC files are copies of the two mode files in ``constraints/``.
 
@@ -762,16 +769,17 @@ follows.
      - figure
      - effect
    * - load of the ``spi_miso`` and ``pb_clk_out`` pads
-     - 10.35 and 10.39 pF at the slow corner, the 10 pF board load plus the
-       pad's input side, against tables that end at 10 pF
+     - 10.35 and 10.39 pF at the slow corner (sign-off run 7, both
+       releases), the 10 pF board load plus the pad's input side, against
+       tables that end at 10 pF
      - The timer extrapolates these two pads 0.4% past their last table
        point, so their pin timing is an estimate to that extent (run record
        Pad load of spi_miso and pb_clk_out). A board load of 9.6 pF or less
        on these two pins keeps both pads inside their tables.
    * - ``cb_clav`` output budget
-     - -0.263 ns at the slow corner (sign-off run 3): the cb_clk pad, the
-       flop beside the cb_clav pad and the 30 mA pad into 10 pF take 4.98 ns
-       of the 4.72 ns left after uncertainty
+     - -0.263 ns at the slow corner (sign-off run 7, both releases): the
+       cb_clk pad, the flop beside the cb_clav pad and the 30 mA pad into
+       10 pF take 4.98 ns of the 4.72 ns left after uncertainty
      - At the slow corner ``cb_clav`` is valid 4.74 ns, not 5.0 ns, before
        the next ``cb_clk`` edge at the pin, so the ATM device must sample it
        with 0.26 ns less setup time than the budget gives. The typical and
