@@ -36,6 +36,7 @@ signoff run 6, 1.0    rebuilt, GDS     \-       \-       \-       0        \-   
 signoff run 7, ECO    sign-off         -0.263   -0.26    +0.038   \-       0     \-          ``20_signoff_run7.rst``
 signoff run 7, 1.0    sign-off         -0.263   -0.26    +0.038   0        0     \-          ``20_signoff_run7.rst``
 run 8, extra DRC      DRC only         \-       \-       \-       \-       open  \-          ``21_run8.rst``
+run 9, figures        rebuilt, GDS     \-       \-       \-       \-       \-    \-          ``22_run9.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -93,3 +94,13 @@ power check at the slow corner (``signoff/kwango_eco1_slow.toml``) and the
 (``signoff/kwango_eco1_seeds.toml``), with CI measured in its two lanes
 (``21_run8.rst``). ``signoff.csv`` adds the slow run's ``power_mw`` (the stopped DRC run recorded nothing). The DRC column is
 "open" because extra sets 0 and 4 were stopped before they ended.
+
+Run 9 is ``make route`` and ``make gds eco-synth eco-gds`` in an empty
+``build/`` at ac243ca, with both routed DEFs the same as run 7's, and the
+project's own report scripts on them: the floorplan check, the own checks
+of both layouts (clock report at three corners, TopMetal2 spacing, scan
+flush) and the hand-off views of both releases, compared by
+``scripts/compare_liberty.py``. It gives the closing layout's figures to
+the plan, the design review and the integration notes
+(``22_run9.rst``), among them the global route's 9 gcell edges over the
+adjusted capacity after the repairs, each with free tracks.
