@@ -3,30 +3,36 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
-BUILD := build
+BUILD ?= build
 FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kwango/base
 STAMPS := $(BUILD)/stamps
 HANDOFF := $(BUILD)/kwango
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN names the sources: the frozen RTL of Release 1.0 by default, or a
+# patched copy (release.mk)
+DESIGN ?= design.json
+SOURCE_ROOT := $(patsubst %/,%,$(dir $(DESIGN)))
+SIGNOFF_NAME ?= kwango
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/kwango_func.sdc
 SHIFT_SDC := constraints/kwango_shift.sdc
 FLOW_SDC := constraints/kwango_flow.sdc constraints/kwango_layout_clocks.sdc
-FLOW_FILES := flow/config.mk flow/backend.mk $(wildcard flow/*.tcl) $(FUNC_SDC) $(FLOW_SDC)
+FLOW_FILES := flow/config.mk flow/backend.mk flow/release.mk $(wildcard flow/*.tcl) $(FUNC_SDC) $(FLOW_SDC)
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
-    $(FLOW_TOOL_VARS)
+    $(FLOW_TOOL_VARS) $(FLOW_LAYOUT_VARS)
 
-.PHONY: all ci route flow-timing signoff power-by-supply drc-extra handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets print-ci-lane-function print-ci-lane-layout
+.PHONY: all ci route flow-timing signoff signoff-layout power-by-supply drc-extra handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets print-ci-lane-function print-ci-lane-layout
 all: ci
 
 # CI: two lanes side by side (scripts/ci_lanes.sh), each target its own pass
 # or fail. The function lane is the sign-off command's design, testbench,
 # coverage and mutant checks; the layout lane takes the rest in order.
-CI_LANE_FUNCTION := function
-CI_LANE_LAYOUT := synth floorplan place check-floorplan check-constraints early equivalence reset-x eco-function
+CI_LANE_FUNCTION := release-function
+CI_LANE_LAYOUT := release-synth release-floorplan release-place release-check-floorplan release-check-constraints \
+    release-early release-equivalence release-reset-x
 CI_TARGETS := $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT)
 ci:
 	scripts/ci_lanes.sh $(BUILD)/ci
@@ -52,7 +58,7 @@ $(STAMPS)/$(1).sum: FORCE $(filter $(STAMPS)/%,$(2))
 endef
 
 # Synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(DESIGN)))
 synth: $(BUILD)/synth/kwango.v
 $(BUILD)/synth/kwango.v: $(STAMPS)/synth.sum
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -108,10 +114,10 @@ picture: place
 	    openroad -exit -no_init scripts/picture.tcl > $(BUILD)/congestion.log 2>&1
 
 # Early sign-off on the placed layout
-$(eval $(call stamp,early,$(STAMPS)/place.sum $(FUNC_SDC) $(SHIFT_SDC) signoff/kwango.toml signoff/kwango.limits.toml))
+$(eval $(call stamp,early,$(STAMPS)/place.sum $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/$(SIGNOFF_NAME)*.toml) signoff/kwango.limits.toml))
 early: $(BUILD)/signoff/early.done
 $(BUILD)/signoff/early.done: $(STAMPS)/early.sum $(RESULTS)/3_place.odb
-	signoff run signoff/kwango.toml --early $(HANDOFF)/placed.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(HANDOFF)/placed.def --out $(BUILD)/signoff/early
 	touch $@
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
@@ -128,7 +134,7 @@ $(BUILD)/equivalence.done: $(STAMPS)/equivalence.sum $(RESULTS)/3_place.odb
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 FUNCTION_CORES ?= 10
 function:
-	signoff run signoff/kwango.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(FUNCTION_CORES)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(FUNCTION_CORES)
 
 # Four-state reset check: no control output of the chip is unknown after reset
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -138,7 +144,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
     $(foreach sram,1024x64 1024x32 1024x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(sram)_c2_bm_bist.v)
 reset-x:
 	mkdir -p $(BUILD)/reset_x
-	printf '%s\n' $(RTL_FILES) $(KIT_MODELS) tests/reset_x/reset_x_tb.sv > $(BUILD)/reset_x/files.f
+	printf '%s\n' $(RTL_FILES) $(KIT_MODELS) $(SOURCE_ROOT)/tests/reset_x/reset_x_tb.sv > $(BUILD)/reset_x/files.f
 	$(call simulate_four_state,$(BUILD)/reset_x/files.f,reset_x_tb,$(BUILD)/reset_x/sim.log) || true
 	grep -E '^RESET-X' $(BUILD)/reset_x/sim.log
 	grep -q '^RESET-X PASS' $(BUILD)/reset_x/sim.log
@@ -155,7 +161,7 @@ $(RESULTS)/6_final.def: $(STAMPS)/route.sum $(RESULTS)/3_place.odb
 	mkdir -p $(HANDOFF) && cp $(RESULTS)/6_final.v $(HANDOFF)/final.v
 
 include flow/finish.mk
-include flow/eco/eco.mk
+include flow/release.mk
 
 # Worst slack of the final layout as the flow's timer sees it, in each mode
 # at the slow and the fast corner, for the correlation with sign-off
@@ -188,54 +194,46 @@ own-checks: gds
 	grep -E '^(chain|scan_flush)' $(CHECKS)/scan_flush.log; \
 	exit $$status
 
-# Sign-off: every result from the committed files, the whole sign-off runs
-# of the ECO (Release 1.1) and of Release 1.0, the ECO's power at the fast
-# and at the slow corner, and the own checks of both layouts. The routed database comes
-# first, since its floorplan step clears the results folder that the seal
-# ring is written to; the two fills then run side by side. The two whole
-# runs go one after the other: side by side, each main process held 16 to
-# 17 GB from half an hour in, and with the layout checks starting only
-# 2.4 GB of the machine's 47 GB were left. The power runs at the fast and
-# the slow corner, one after the other, and the own checks are small and go
-# beside the first.
+# Sign-off of one layout: the whole sign-off run, the power runs at the
+# fast and the slow corner, the own checks and the power by supply. The
+# routed database comes first, since its floorplan step clears the results
+# folder that the seal ring is written to. The power runs go one after the
+# other beside the main run, and so do the own checks, which are small.
+# make signoff runs it for Release 1.2 (release.mk).
 SIGNOFF_RUNS := $(BUILD)/signoff
-signoff:
+signoff-layout:
 	$(MAKE) --no-print-directory route
-	$(MAKE) --no-print-directory -j 2 gds eco-synth eco-gds
+	$(MAKE) --no-print-directory gds
 	status=0; \
 	    ( corners=0; for corner in fast slow; do \
-	        signoff run signoff/kwango_$(ECO)_$$corner.toml --only power --out $(SIGNOFF_RUNS)/kwango_$(ECO)_$$corner -j 2 --record \
-	            > $(BUILD)/signoff_$(ECO)_$$corner.log 2>&1 || corners=1; done; exit $$corners ) & fast=$$!; \
-	    $(MAKE) --no-print-directory eco-own-checks own-checks reset-x > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	    signoff run signoff/kwango_$(ECO).toml --out $(SIGNOFF_RUNS)/kwango_$(ECO) -j 8 --record \
-	        > $(BUILD)/signoff_$(ECO).log 2>&1 || status=1; \
-	    wait $$fast || status=1; wait $$own || status=1; \
-	    signoff run signoff/kwango.toml --out $(SIGNOFF_RUNS)/kwango -j 8 --record \
+	        signoff run signoff/$(SIGNOFF_NAME)_$$corner.toml --only power --out $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)_$$corner -j 2 --record \
+	            > $(BUILD)/signoff_$$corner.log 2>&1 || corners=1; done; exit $$corners ) & power=$$!; \
+	    $(MAKE) --no-print-directory own-checks reset-x > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	    signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_RUNS)/$(SIGNOFF_NAME) -j 8 --record \
 	        > $(BUILD)/signoff_run.log 2>&1 || status=1; \
-	    for log in signoff_$(ECO) signoff_$(ECO)_fast signoff_$(ECO)_slow signoff_run own_checks; do \
+	    wait $$power || status=1; wait $$own || status=1; \
+	    for log in signoff_run signoff_fast signoff_slow own_checks; do \
 	        echo "=== $$log"; tail -40 $(BUILD)/$$log.log; done; \
-	    $(MAKE) --no-print-directory eco-timing power-by-supply || status=1; \
+	    $(MAKE) --no-print-directory power-by-supply || status=1; \
 	    exit $$status
 
-# The kit's extra DRC rule sets on the filled GDS of Release 1.1, with the
-# main and density decks, in a run of their own; not part of make signoff,
-# since the command runs at most four decks at a time on this die and the
-# extra sets take hours. Each deck runs on one core.
-drc-extra: eco-gds
-	signoff run signoff/kwango_$(ECO)_drc.toml --only drc --out $(SIGNOFF_RUNS)/kwango_$(ECO)_drc -j 4 --record \
-	    > $(BUILD)/signoff_$(ECO)_drc.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff_$(ECO)_drc.log; exit $$status
+# The kit's extra DRC rule sets on the filled GDS, with the main and density
+# decks, in a run of their own; not part of the sign-off run, since the
+# command runs at most four decks at a time on this die and the extra sets
+# take hours. Each deck runs on one core.
+drc-extra: gds
+	signoff run signoff/$(SIGNOFF_NAME)_drc.toml --only drc --out $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)_drc -j 4 --record \
+	    > $(BUILD)/signoff_drc.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff_drc.log; exit $$status
 
-# Power of Release 1.1 by supply, at the typical, the fast and the slow corner
+# Power by supply, at the typical, the fast and the slow corner
 power-by-supply:
-	python3 scripts/power_by_supply.py design.json $(SIGNOFF_RUNS)/kwango_$(ECO) $(SIGNOFF_RUNS)/kwango_$(ECO)_fast \
-	    $(SIGNOFF_RUNS)/kwango_$(ECO)_slow \
+	python3 scripts/power_by_supply.py $(DESIGN) $(SIGNOFF_RUNS)/$(SIGNOFF_NAME) $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)_fast \
+	    $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)_slow \
 	    > $(BUILD)/power_by_supply.txt; status=$$?; cat $(BUILD)/power_by_supply.txt; exit $$status
 
 # Hand-off views for chip integration, not part of CI
-# They are built from the ECO's layout, Release 1.1. RELEASE=1.0 builds them
-# from the routed database of Release 1.0 instead, in its own folder.
-RELEASE ?= 1.1
-VIEWS := $(if $(filter 1.0,$(RELEASE)),$(HANDOFF),$(ECO_FILES))
+# make release-handoff builds them from Release 1.2's layout.
+VIEWS := $(HANDOFF)
 # Netlists, SPEF and GDS are built and never committed. The SPEF comes from
 # OpenROAD's extraction with the flow's rules, as in the sign-off run, and
 # the timing models read it one corner a session.

@@ -21,7 +21,7 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sum
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) --plusarg +test=read_clear > $@
 
 # Synthesis of the patched RTL, for the equivalence checks of the ECO
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
