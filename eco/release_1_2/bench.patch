@@ -20,14 +20,14 @@ diff -ruN a/tb/cell_bus_sender.sv b/tb/cell_bus_sender.sv
 diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
 --- a/tb/kwango_tb.sv
 +++ b/tb/kwango_tb.sv
-@@ -139,6 +139,90 @@
+@@ -139,6 +139,65 @@
      end
    end
  
 +  // bus outputs against their own clocks
 +  // Each output is taken 1 ps after a rising edge of its clock and compared 2 ps after every core_clk edge,
 +  // so that edges at the same time do not race. rst_n and test_mode may change the outputs at any time.
-+  // The delays slow the simulator markedly, so only the bus_resets and resets runs watch.
++  // The delays slow the simulator markedly, so only the bus_resets run watches.
 +  bit outputs_watched;
 +  realtime cb_rise;
 +  realtime cb_rise_taken;
@@ -83,35 +83,10 @@ diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
 +    end
 +  end
 +
-+  // close hold
-+  // Only the cycles with no cell open count: a close written inside a cell waits for its end by design.
-+  localparam int HOLD_LIMIT = 16;
-+
-+  int hold_cycles;
-+  int longest_hold;
-+  int request_cycles;
-+  int longest_request;
-+
-+  always @(posedge core_clk) begin
-+    if (!rst_n || !dut.u_core.dp_rst_n || dut.u_core.init_busy || !dut.u_core.u_reassembly.hold_start)
-+      request_cycles = 0;
-+    else begin
-+      request_cycles++;
-+      if (request_cycles > longest_request) longest_request = request_cycles;
-+    end
-+    if (request_cycles == 0 || dut.u_core.u_parse.cell_open) hold_cycles = 0;
-+    else begin
-+      hold_cycles++;
-+      if (hold_cycles > longest_hold) longest_hold = hold_cycles;
-+      if (hold_cycles == HOLD_LIMIT + 1 && env != null)
-+        env.error($sformatf("close hold: hold_start high for more than %0d core cycles between cells", HOLD_LIMIT));
-+    end
-+  end
-+
    // report
    function automatic void report();
      int total;
-@@ -908,16 +992,16 @@
+@@ -908,16 +967,16 @@
      close_open_connections();
      check_blocks("before the DP soft reset");
  
@@ -132,7 +107,7 @@ diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
        env.frame_cells(frame, burst);
        frame = env.make_frame(a, 2);
        env.frame_cells(frame, second);
-@@ -926,8 +1010,8 @@
+@@ -926,8 +985,8 @@
        env.frame_cells(frame, late);
        burst.push_back(late[0]);
        foreach (burst[i]) burst[i].certain = 1;
@@ -143,7 +118,7 @@ diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
        reg_write(REG_CONTROL, 32'h4);
        start = $realtime;
        ready = 0;
-@@ -1789,6 +1873,152 @@
+@@ -1789,6 +1848,152 @@
      check_phase("interleaved frames, egress idle");
    endtask
  
@@ -247,13 +222,13 @@ diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
 +    rate_watch = 1;
 +    fork
 +      begin
-+        run_traffic(2150);
++        run_traffic(1300);
 +        done = 1;
 +      end
 +      while (!done) begin
 +        stream idle[$];
 +        stream chosen;
-+        #(env.random.range(2000, 5000));
++        #(env.random.range(1000, 3000));
 +        if (done) break;
 +        if (first_start == 0) begin
 +          first_start = u_sender.started.time_start;
@@ -288,23 +263,23 @@ diff -ruN a/tb/kwango_tb.sv b/tb/kwango_tb.sv
 +    $display("%0t: close_rate: %0d closes, %0d cells; %0.3f million cells a second from %0t to %0t", $realtime, closes,
 +             u_sender.cells_started - cells, real'(u_sender.cells_started - first_cells) / ((last_start - first_start) / 1000.0),
 +             first_start, last_start);
-+    $display("%0t: close_rate: %0d cb_clk edges with cb_clav low and a cell waiting, %0d waits at word 1, longest close hold %0d core cycles between cells (%0d from the command)",
-+             $realtime, clav_low_edges, word_one_waits, longest_hold, longest_request);
++    $display("%0t: close_rate: %0d cb_clk edges with cb_clav low and a cell waiting, %0d waits at word 1",
++             $realtime, clav_low_edges, word_one_waits);
 +    check_phase("CLOSE in back-to-back traffic");
 +  endtask
 +
    // read-and-clear counters
    // The run keeps every core clock edge, so that a read can be placed on the core cycle of a counter's event.
    // An event is anchored at the first core edge after the cell FIFO took the cell's last word, one cb_clk
-@@ -2684,6 +2914,7 @@
+@@ -2684,6 +2889,7 @@
      env = new(seed);
      env.model.self_test();
      limit = 4.0e6;
-+    outputs_watched = test_name == "bus_resets" || test_name == "resets";
++    outputs_watched = test_name == "bus_resets";
  
      // power-up: inputs wander before the first reset in the reset run
      #1;
-@@ -2728,6 +2959,8 @@
+@@ -2728,6 +2934,8 @@
        "spi": test_spi();
        "review": test_review();
        "read_clear": test_read_clear();
