@@ -71,13 +71,18 @@ holding ``cb_enb_n`` high; idle cycles between and inside cells are free.
 ``cb_clav`` high at a rising edge means that the chip will take the rest of
 the cell in progress and one more whole cell. The sender samples ``cb_clav``
 and may begin a cell (word 0) only after an edge at which it saw ``cb_clav``
-high and after which it has begun no other cell. With cells sent back to back
-and the core clock running, ``cb_clav`` stays high, so a cell can be sent
-every 27 cycles of ``cb_clk`` (3.70 million cells a second).
+high and after which it has begun no other cell. The edge that samples word 0
+of a cell counts as after its beginning, so ``cb_clav`` seen high there
+permits the next cell. With cells sent back to back and the core clock
+running, ``cb_clav`` stays high, so a cell can be sent every 27 cycles of
+``cb_clk`` (3.70 million cells a second). This holds while software issues
+table commands, CLOSE included.
 
 ``cb_clav`` is low while the cell bus side, the core datapath or the cell
 FIFO is in reset, and until the core has initialised its tables after
-``rst_n``.
+``rst_n``. A reset voids a permit. A cell begun on one while the reset lasts
+is lost without a count, and one begun after it, before ``cb_clav`` is high
+again, may be taken or lost.
 
 Input errors are handled cell by cell:
 
@@ -88,10 +93,12 @@ parity error in any word of a cell             cell dropped, DROP_PARITY counts 
 ``cb_soc`` before word 26 of a cell            the cut cell dropped, DROP_RUNT counts it; the new word is word 0 of the next cell
 word without ``cb_soc`` after word 26          word discarded, DROP_LONG counts it; the 27 words before it form a normal cell
 word without ``cb_soc`` while no cell is open  word discarded, DROP_LONG counts it
-cell bus or core reset during a cell           the cut cell dropped, DROP_RUNT counts it if the core had taken part of it
+cell bus reset during a cell                   the cut cell dropped, DROP_RUNT counts it if the core had taken part of it
+DP soft reset during a cell                    the cut cell lost without a count, as are the frames in progress
 word after a reset or clear of the cell FIFO   words discarded without a count up to the next ``cb_soc``
 word that finds the cell FIFO full             the word and the rest of its cell discarded without a count (the sender
-                                               did not keep to ``cb_clav``)
+                                               did not keep to ``cb_clav``); the part already in the FIFO is then a
+                                               cut cell
 ============================================== =====================================================
 
 A parity error in the word that carries ``cb_soc`` still starts a new cell,
@@ -109,7 +116,8 @@ in this order, and the first that fails decides the outcome and the counter:
 1. parity (DROP_PARITY), cut (DROP_RUNT), OAM (DROP_OAM);
 2. the connection's mapping entry has ENABLE 0 (DROP_DISABLED). If the
    connection had an open frame, its blocks are freed and its context is set
-   idle. The frame is not counted again.
+   idle. The frame is not counted again. A discarding connection returns to
+   idle too.
 3. the connection is discarding: the cell is dropped without a count, and a
    last cell returns the connection to idle.
 4. the cell would make the frame longer than MAX_CELLS + 1 cells
@@ -141,7 +149,8 @@ value after the last byte; it is not inverted.
 
 A good frame counts in FRAMES_QUEUED and is sent on the packet bus; a bad
 frame's blocks are freed at once. A frame whose last cell has been accepted
-is either queued or dropped and counted; no frame is lost without a count.
+is either queued or dropped and counted, so no frame is lost without a count,
+except to a DP soft reset or ``rst_n`` (see Resets).
 
 Frames of one connection leave in the order in which their last cells
 arrived, and so do frames of different connections.
@@ -188,14 +197,16 @@ DE     by the entry's DE_MODE: 0 or 3, 1 if any cell of the frame had CLP = 1;
 ``pb_pa`` is sampled at the rising edge of ``pb_clk_out``. The receiver holds
 it high while it can take more words. After the first edge at which
 ``pb_pa`` is seen low, the chip sends at most 4 more words until an edge at
-which it is seen high again; the receiver must keep room for them. A packet
-may be paused between any two words.
+which it is seen high again, counting a word at the edge at which it is seen
+high again; the receiver must keep room for them. A packet may be paused
+between any two words.
 
-Packet bus reset. A reset of the packet bus side (``rst_n`` or the soft reset
-PB) sets ``pb_enb_n`` high at once, so the packet on the bus ends without
-``pb_eop``. The frame that the chip was sending is dropped, its blocks are
-freed and FRAMES_ABORTED counts it, and the next packet starts with
-``pb_sop``. No packet is ever spliced from two frames, and no packet starts
+Packet bus reset. ``rst_n`` sets ``pb_enb_n`` high at once. The soft reset
+PB sets it high after a rising edge of ``pb_clk``, within four ``pb_clk``
+cycles of the reset's start, with the other outputs zero as in any idle
+cycle. Either way the packet on the bus ends without ``pb_eop``. The frame
+that the chip was sending is dropped, its blocks are freed and
+FRAMES_ABORTED counts it, and the next packet starts with ``pb_sop``. No packet is ever spliced from two frames, and no packet starts
 without ``pb_sop``. The counters are kept in the core clock domain, so
 FRAMES_SENT counts a frame once its last word is in the packet FIFO. A frame
 that is wholly in the FIFO when the packet bus side is reset is lost and
@@ -251,7 +262,7 @@ Addresses not listed read 0, and a write to them is ignored.
 ======= =============== ====== ========== ===================================================
 address name            access reset      contents
 ======= =============== ====== ========== ===================================================
-00      ID              R      4B530002   fixed identifier of the revision
+00      ID              R      4B530003   fixed identifier of the revision
 01      CONTROL         RW     0          soft resets: bit 0 CB, bit 1 PB, bit 2 DP
 02      STATUS          R      \-         bit 0 INIT_DONE, bit 1 CELL_PORT_OPEN,
                                           bit 2 PACKET_PORT_OPEN, bit 3 TABLE_BUSY
@@ -270,10 +281,9 @@ address name            access reset      contents
                                           (added in Release 1.1)
 ======= =============== ====== ========== ===================================================
 
-ID. Release 1.1 reads 4B530002, so software can tell it from Release 1.0,
-which reads 4B530001. Release 1.0 has no page at 20 to 2F. There a read
-returns 0 and clears nothing, and a write is ignored, as at any address not
-listed.
+ID. Release 1.2 reads 4B530003, Release 1.1 4B530002 and Release 1.0
+4B530001. Release 1.0 has no page at 20 to 2F. There a read returns 0 and
+clears nothing, and a write is ignored, as at any address not listed.
 
 CONTROL. Writing 1 to a bit starts that soft reset, which lasts 32 core clock
 cycles and then ends by itself; the bit reads 1 while it lasts. Writing 0
@@ -281,8 +291,9 @@ does nothing.
 
 STATUS. INIT_DONE is 1 once the table initialisation after ``rst_n`` or a DP
 soft reset has finished. CELL_PORT_OPEN and PACKET_PORT_OPEN are 1 while the
-cell FIFO and the packet FIFO are open on both sides. TABLE_BUSY is 1 from a
-TABLE_CMD write until the command is done.
+cell FIFO and the packet FIFO are open on both sides, which they can be while
+INIT_DONE is still 0. TABLE_BUSY is 1 from a TABLE_CMD write until the
+command is done.
 
 Counters, with the read-and-clear address of each (added in Release 1.1):
 
@@ -329,10 +340,13 @@ Tables
 
 The tables are reached through TABLE_ADDR, TABLE_DATA_LO, TABLE_DATA_HI and
 TABLE_CMD. A READ copies the entry into the data registers; a WRITE copies the
-data registers into the entry. Software writes TABLE_CMD only while BUSY is
-0; a command written while BUSY is 1 is ignored. A READ or WRITE takes at
-most 64 core cycles, so a TABLE_CMD write followed by a STATUS or data read in
-the next SPI transfer always finds it done. A CLOSE waits until the core is
+data registers into the entry. A READ of a mapping or link entry sets the
+rest of TABLE_DATA_LO to 0 and leaves TABLE_DATA_HI as it was. Software
+writes TABLE_CMD only while BUSY is 0; a command written while BUSY is 1 is
+ignored. A READ or WRITE is done at most 32 core cycles after the write's
+40th bit, so a TABLE_CMD write followed by a STATUS or data read in the next
+SPI transfer always finds it done (at 20 MHz that read's command ends 477.5
+ns, about 50 core cycles, after the 40th bit). A CLOSE waits until the core is
 between two cells, so while the sender pauses inside a cell it waits too;
 software reads BUSY before the next command. While INIT_DONE is 0, table
 commands are ignored.
@@ -423,6 +437,11 @@ DP (soft)  32 core cycles, by itself                 the datapath restarts: fram
                                                      link tables are initialised; the register file, counters and
                                                      mapping table are kept
 ========== ========================================= ===============================================================
+
+``rst_n`` acts at once. The soft resets CB and PB reach their bus side at a
+rising edge of ``cb_clk`` or ``pb_clk``, within four cycles of that clock
+after the reset's start, and ``cb_clav`` and the packet bus outputs change
+only at those edges.
 
 A port accepts nothing while any logic behind it is in reset, and opens again
 when both sides of its FIFO are out of reset and the tables are initialised
