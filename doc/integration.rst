@@ -145,11 +145,11 @@ The sign-off command measures power on the workload run (3.70 Mcell/s over
 128 connections, random payloads) on the final netlist with extracted
 parasitics. Its one figure, ``power_mw``, holds both supplies: the pad cells
 draw about three quarters of it, nearly all from IOVDD into the 10 pF board
-loads, so it must not be read as core power. The table splits Release 1.1's
-power by supply (``make power-by-supply``, ``scripts/power_by_supply.py``).
+loads, so it must not be read as core power. The table splits Release 1.2's
+power by supply (``make signoff`` runs ``scripts/power_by_supply.py``).
 The pad cells count to IOVDD and every other cell to VDD.
 
-.. list-table:: Power of Release 1.1 by supply (sign-off run 7 at the typical and fast corners, run 8 at the slow one)
+.. list-table:: Power of Release 1.2 by supply (sign-off run 10)
    :header-rows: 1
    :widths: 26 14 14 14 32
 
@@ -159,48 +159,48 @@ The pad cells count to IOVDD and every other cell to VDD.
      - slow (1.08 V, 3.0 V, 125 C)
      - method
    * - VDD, workload
-     - 14.52 mW
-     - 17.73 mW
-     - 12.26 mW
+     - 17.48 mW
+     - 21.33 mW
+     - 15.01 mW
      - the sign-off power check at each corner
    * - VDD, workload, SRAMs by datasheet
-     - 16.98 mW
-     - 20.68 mW
-     - 14.17 mW
+     - 19.95 mW
+     - 24.28 mW
+     - 16.93 mW
      - the same, with each SRAM access at the kit datasheet's energy
    * - VDD, leakage
-     - 0.015 mW
-     - 0.035 mW
-     - 0.083 mW
+     - 0.017 mW
+     - 0.038 mW
+     - 0.091 mW
      - the leakage of every instance on VDD in the same check
    * - IOVDD, workload
      - 45.83 mW
-     - 57.79 mW
+     - 57.80 mW
      - 35.95 mW
      - the sign-off power check at each corner
    * - IOVDD, every signal pin at its highest rate
      - 193.61 mW
      - 239.39 mW
-     - 154.74 mW
+     - 154.73 mW
      - each pad's measured power scaled to its pin's highest toggle rate
    * - sign-off figure ``power_mw``, both supplies
-     - 60.35 mW
-     - 75.52 mW
-     - 48.20 mW
+     - 63.32 mW
+     - 79.12 mW
+     - 50.96 mW
      - the sign-off power check
 
-For the supply design we take the fast corner's worst cases: 20.68 mW from VDD
-(15.7 mA at 1.32 V) and 239.39 mW from IOVDD (66 mA at 3.6 V). The kit's SRAM
+For the supply design we take the fast corner's worst cases: 24.28 mW from VDD
+(18.4 mA at 1.32 V) and 239.39 mW from IOVDD (66 mA at 3.6 V). The kit's SRAM
 Liberty views give each access only a few fJ, while its datasheets give 118 pJ
 an access for a 1024 x 64 macro at the typical corner. The SRAMs are therefore
 counted again at the datasheet's energy for each clock edge with the macro
 enabled (2.1 to 4.6 million accesses a second each in the workload). At the
-typical corner the clock tree draws 4.16 mW of VDD, the registers 9.05 mW, the
-other logic 1.16 mW and leakage 0.02 mW.
+typical corner the clock tree draws 4.55 mW of VDD, the registers 11.24 mW,
+the other logic 1.55 mW and leakage 0.02 mW.
 
-A die at 125 C leaks 0.083 mW from VDD at the slow corner (run 8,
-``signoff/kwango_eco1_slow.toml``): 0.046 mW in the ten SRAMs, the same as
-their datasheets give at 1.08 V and 125 C, and 0.037 mW in the standard
+A die at 125 C leaks 0.091 mW from VDD at the slow corner (run 10,
+``signoff/kwango_release12_slow.toml``): 0.046 mW in the ten SRAMs, the same
+as their datasheets give at 1.08 V and 125 C, and 0.045 mW in the standard
 cells. That is under 1% of the core's power on the workload, so a hot die
 needs no more VDD than a cold one; the slow corner's lower supply and slower
 edges make its dynamic power the lowest of the three. The kit's pad views
@@ -319,12 +319,11 @@ budgets below count from the rising clock edge at the clock's own pin.
      - inputs change up to 10 ns after a clock edge, outputs valid 10 ns
        before the next edge
 
-The slack at each pin on the closing layout is below, setup at the slow
-corner and hold at the fast one, from the timing reports of sign-off run 7,
-which give the same figures in both releases. The sign-off reports do not
-list the hold of the cell bus inputs and of ``cb_clav``, which come from the
-bus plan's extraction of the same layout (sign-off run 3). A hold of "met"
-lies above the run's worst hold slack of any path (+0.038 ns).
+The slack at each pin of Release 1.2 is below, setup at the slow corner and
+hold at the fast one, from the timing reports of sign-off run 10. The
+reports list the worst paths of each clock, so a pin group whose hold they
+do not reach is given as "met", which lies above the run's worst hold slack
+of any path (+0.064 ns).
 
 .. list-table::
    :header-rows: 1
@@ -335,27 +334,27 @@ lies above the run's worst hold slack of any path (+0.038 ns).
      - hold (ns)
      - note
    * - ``cb_data``, ``cb_soc``, ``cb_enb_n``, ``cb_prty``
-     - +0.08
-     - +1.99
-     - worst ``cb_data[2]``
+     - +0.93
+     - met
+     - worst ``cb_data[0]``
    * - ``cb_clav``
-     - -0.263
-     - +1.58
+     - -0.257
+     - met
      - listed miss
    * - ``pb_data``, ``pb_enb_n``, ``pb_sop``, ``pb_eop``, ``pb_mod``
-     - +1.44
-     - +0.32
+     - +0.72
+     - +0.34
      -
    * - ``pb_pa``
-     - +0.28
-     - +1.02
+     - +0.21
+     - +1.03
      -
    * - ``spi_mosi``, ``spi_cs_n``
-     - +23.04
+     - +22.77
      - met
      -
    * - ``spi_miso``
-     - +20.83
+     - +21.20
      - met
      -
 
@@ -381,7 +380,10 @@ mode.
 Each bus side can be restarted without disturbing the other with the CB and
 PB soft resets in CONTROL, and the datapath with DP. Writing 1 to the bit
 starts the reset, which lasts 32 core cycles and ends by itself, and the bit
-reads 1 until then. The resets are described in the interface specification,
+reads 1 until then. CB and PB reach their bus side at a rising edge of
+``cb_clk`` or ``pb_clk``, so ``cb_clav`` and the packet bus outputs keep
+their timing at the pins through these resets; only ``rst_n`` changes them
+at once. The resets are described in the interface specification,
 section Resets:
 
 .. list-table::
@@ -452,7 +454,7 @@ section Registers, has the rest).
      - use at bring-up
    * - 00
      - ID
-     - reads 4B530002 (Release 1.0 reads 4B530001)
+     - reads 4B530003 (Release 1.1 reads 4B530002, Release 1.0 4B530001)
    * - 02
      - STATUS
      - bit 0 INIT_DONE, bit 1 CELL_PORT_OPEN, bit 2 PACKET_PORT_OPEN, bit 3
@@ -476,10 +478,11 @@ bits 4 and 3. Bits 2 to 0 are reserved and should be written as 0. After
 
 The bring-up goes as follows:
 
-1. Read ID (command 80) and check for 4B530002, or 4B530001 on a Release 1.0
-   chip. This proves the SPI wiring, tells software whether the
-   read-and-clear page at 20 to 2F is there, and can be done while the
-   tables are still being cleared.
+1. Read ID (command 80) and check for 4B530003, or 4B530002 on a Release 1.1
+   chip and 4B530001 on a Release 1.0 chip. This proves the SPI wiring, tells
+   software whether the read-and-clear page at 20 to 2F is there (from
+   Release 1.1 on), and can be done while the tables are still being
+   cleared.
 2. Read STATUS (command 82) until INIT_DONE is 1.
 3. If desired, write MAX_CELLS (command 03). A value of 0B drops frames longer
    than the 12 cells of the workload envelope as oversize before they fill the
@@ -501,8 +504,9 @@ write TABLE_CMD     09 00000002    WRITE
 =================== ============== ======================================
 
 An entry takes about 6.3 us at 20 MHz, so all 2,048 entries take about
-13 ms. A WRITE is done within 64 core cycles, well before the next transfer
-ends, so entries can follow each other without reading BUSY. Cells of a
+13 ms. A WRITE is done at most 32 core cycles after its 40th bit, well before
+the next transfer's command ends (50 core cycles later at 20 MHz), so entries
+can follow each other without reading BUSY. Cells of a
 connection that is not yet enabled are dropped and counted as DROP_DISABLED.
 To check an entry, write TABLE_ADDR and then TABLE_CMD with READ (09
 00000001), and read TABLE_DATA_LO (command 87).
@@ -628,9 +632,9 @@ Chain i enters on ``cb_data[i]`` and leaves on ``pb_data[i]``.
      - 0
      - at the shift rate, not timed
 
-The chain lengths are those of the closing layout, as the floorplan check
-and the scan flush count them in run 9, the same in both releases. The
-lockup latch of chain 6 is not counted, because it adds no shift cycle.
+The chain lengths are those of Release 1.2's layout, as the floorplan check
+and the scan flush count them in run 10. The lockup latch of chain 6 is not
+counted, because it adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -645,17 +649,17 @@ lockup latch of chain 6 is not counted, because it adds no shift cycle.
      - core
      - ``core_clk``
      - ``cb_data[i]``, ``pb_data[i]``
-     - 1,283 each
+     - 1,284 each
    * - 5
      - cell bus
      - ``cb_clk``
      - ``cb_data[5]``, ``pb_data[5]``
-     - 1,221
+     - 2,387
    * - 6
      - packet bus
      - ``pb_clk``
      - ``cb_data[6]``, ``pb_data[6]``
-     - 66, behind a lockup latch
+     - 68, behind a lockup latch
    * - 7
      - SPI
      - ``spi_sclk``
@@ -684,22 +688,17 @@ passes data only while ``pb_clk`` is low.
 The SRAMs are disabled during shift, and their BIST inputs are tied inactive,
 so the memories have no test access from the pins. No test patterns are
 delivered. The scan flush, a shift simulation of the routed netlist that
-passes a random pattern through all eight chains, finds no bit wrong in
-either release (run 9, and the own checks of sign-off run 7). The longest
-chains take 1,283 shift cycles, 51.3 us at 25 MHz.
+passes a random pattern through all eight chains, finds no bit wrong (own
+checks of sign-off run 10). The longest chain, the cell bus chain with the
+cell FIFO's words, takes 2,387 shift cycles, 95.5 us at 25 MHz.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the hand-off views of Release 1.1 from the ECO's
-layout in ``build/kwango_eco1/``, and ``make handoff RELEASE=1.0`` those of
-Release 1.0 in ``build/kwango/``. The two releases have the same pads, LEF
-abstract, constraints and pad list. Release 1.1's netlist has the nine
-cells of the ECO, and its timing models differ from Release 1.0's by at
-most 6.3 ps in any table entry at the slow corner (3.5 ps typical, 1.9 ps
-fast), in each case in the minimum period of ``spi_sclk``, because the ECO
-loads the SPI command bits and reroutes a few nets (run 9,
-``scripts/compare_liberty.py``).
+``make release-handoff`` collects the hand-off views of Release 1.2 from
+its layout in ``build/release12/kwango/``, and ``make handoff`` those of
+Release 1.0 in ``build/kwango/``. The releases have the same pads, pad list
+and constraints; Release 1.2's die is the same and its core larger.
 
 .. list-table::
    :header-rows: 1
@@ -769,24 +768,26 @@ follows.
      - figure
      - effect
    * - load of the ``spi_miso`` and ``pb_clk_out`` pads
-     - 10.35 and 10.39 pF at the slow corner (sign-off run 7, both
-       releases), the 10 pF board load plus the pad's input side, against
-       tables that end at 10 pF
+     - 10.35 and 10.39 pF at the slow corner (sign-off run 10), the 10 pF
+       board load plus the pad's input side, against tables that end at
+       10 pF
      - The timer extrapolates these two pads 0.4% past their last table
        point, so their pin timing is an estimate to that extent (run record
        Pad load of spi_miso and pb_clk_out). A board load of 9.6 pF or less
        on these two pins keeps both pads inside their tables.
    * - ``cb_clav`` output budget
-     - -0.263 ns at the slow corner (sign-off run 7, both releases): the
-       cb_clk pad, the flop beside the cb_clav pad and the 30 mA pad into
-       10 pF take 4.98 ns of the 4.72 ns left after uncertainty
+     - -0.257 ns at the slow corner (sign-off run 10): the cb_clk pad, the
+       flop beside the cb_clav pad and the 30 mA pad into 10 pF take
+       4.98 ns of the 4.72 ns left after uncertainty
      - At the slow corner ``cb_clav`` is valid 4.74 ns, not 5.0 ns, before
        the next ``cb_clk`` edge at the pin, so the ATM device must sample it
        with 0.26 ns less setup time than the budget gives. The typical and
        fast corners meet the budget.
    * - the kit's extra DRC rule sets 0 and 4
      - not ended after 239 minutes each on Release 1.1 and stopped (run 8);
-       sets 1, 2, 3 and 5, the main rules and density end with no marker
+       sets 1, 2, 3 and 5 ended with no marker there, and none of the extra
+       sets has been run on Release 1.2, whose main rules and density end
+       with no marker
      - The rules of set 0 (seal ring, implants, wells, devices, pads and
        more) and the latch-up rules LU.c and LU.c1 of set 4 have no verdict
        on this die. A foundry or chip-level DRC run with the full deck
