@@ -158,9 +158,9 @@ reached.
        fights other slaves. A 16-word cell FIFO cannot honour ``cb_clav``. The
        queue depth moves the size by 4,800 cells across its range, not 2,400.
      - minor
-     - Soft resets into the ``reset_sync`` input, a same-cycle pop counts as
-       room, a tri-state ``spi_miso`` pad, a 64-word cell FIFO, sizes
-       corrected. A claim that pad inputs need a driving cell was not taken,
+     - Soft resets into the reset synchronizers (CB and PB through a
+       synchronizer on their bus clock), a same-cycle pop counts as room, a
+       tri-state ``spi_miso`` pad, a 128-word cell FIFO, sizes corrected. A claim that pad inputs need a driving cell was not taken,
        because the sign-off run accepts an input transition on pad ports.
      - ``+test=overload`` (queue full with egress active), ``+test=spi``
        (``spi_miso`` released), ``+test=workload`` (``cb_clav`` high at full
@@ -403,3 +403,45 @@ results are in the ECO's run records (``runs/19_eco_read_clear.rst`` and
        the same.
      - Sign-off equiv and rtl of the ECO layout, as for E6, since the
        patched RTL compares all three page bits.
+
+Bus resets and CLOSE rate of Release 1.2
+----------------------------------------
+
+These rows are faults of Release 1.1 at the pins, both seen in a zero-delay
+simulation of its RTL and both mended in Release 1.2
+(``eco/release_1_2/rtl.patch``). Tests are runs of the Release 1.2 bench,
+which fail on the Release 1.1 RTL (``runs/23_release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A CB or PB soft reset changes ``cb_clav`` and the packet bus outputs
+       at a ``core_clk`` edge, at any phase of ``cb_clk`` and
+       ``pb_clk_out``, through the reset network and the flip-flops' clear
+       arcs, which no timing check covers.
+     - serious
+     - ``bus_reset_sync`` synchronizes the soft-reset level to the bus
+       clock, makes the bus side idle at the next edge and asserts the
+       domain's reset one edge later. ``rst_n`` still acts at once.
+     - ``+test=bus_resets``: CONTROL 1, 2, 3, 5, 6 and 7 amid traffic with
+       a packet on the bus, with ``cb_clav`` and the packet bus outputs
+       compared at every ``core_clk`` edge with their values at the last
+       edge of their own clock.
+   * - F2
+     - A CLOSE while cells arrive back to back lowers ``cb_clav`` for one
+       or two edges, because the close holds the next cell for 4 to 6 core
+       cycles and the 64-word cell FIFO has about one word of margin above
+       the ``cb_clav`` reserve.
+     - serious
+     - The cell FIFO holds 128 words, a margin of about 65 words (plan,
+       section Rate).
+     - ``+test=close_rate``: 100 connections at the full rate with a CLOSE
+       of an idle connection every 1 to 3 us; it fails on any ``cb_clk``
+       edge with ``cb_clav`` low while a cell waits.

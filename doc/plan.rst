@@ -30,6 +30,13 @@ project's clock report on extracted parasitics, in the own checks of
 sign-off run 7 and again in run 9. A figure that no run has given is marked
 as not measured.
 
+Release 1.2 is laid out afresh, from the frozen RTL with the patches of
+Release 1.1 and 1.2 (section Releases), by the same flow on a core grown to
+1,978.08 x 2,770.74 um. Its sign-off figures (sign-off run 10) are in the
+README and the run record Release 1.2 laid out afresh. This plan gives a
+figure of Release 1.2 only where it says so; the others are Release 1.0's
+and were not measured again on the new layout.
+
 Three earlier builds appear only where they explain a decision, and each
 such figure is labelled with its build and followed by the closing figure.
 The first placement (run record First placement of the chip) took the RTL at
@@ -70,7 +77,7 @@ the packet FIFO, which crosses to ``pb_clk``.
      - west strip, input registers beside their pads
    * - ``async_fifo`` ``u_cell_fifo``
      - cb to core
-     - 64 words of 18 bits, Gray pointers, alive handshake on reset
+     - 128 words of 18 bits, Gray pointers, alive handshake on reset
      - west strip
    * - ``cell_parse``
      - core
@@ -126,12 +133,23 @@ Rate
 
 A cell lasts 27 ``cb_clk`` cycles, or 270 ns, which is 28.62 core cycles. The
 core takes one word a cycle and so has 1.62 spare cycles a cell on average.
-Nothing in the core pipeline may stall a cell for longer than that on average,
-and the cell FIFO absorbs the short stall of a close command. The FIFO holds 64
-words. ``cb_clav`` is asserted while the free words, as seen through the read
-pointer's synchronizer, cover the rest of the cell in progress and one more
-cell, which is at most 26 + 27 = 53 words. With a lag of up to four words in
-the synchronizer, 64 words keep ``cb_clav`` high through back-to-back cells.
+Nothing in the core pipeline may stall a cell for longer than that on average.
+A close command holds the next cell while the back end drains, for at most 6
+core cycles over the 68 closes of the bench's ``close_rate`` run (measured
+once, with a probe on the hold signal that the bench does not keep), and the
+cell FIFO absorbs it.
+
+The cell FIFO holds 128 words. ``cb_clav`` reserves room for the words still
+owed of the cell in progress and one more whole cell, 27 words plus those
+owed. The pin value is computed one edge before the sender samples it, and
+the sender may take the edge that samples word 0 as a permit for the next
+cell, so near the end of a cell, with at most one word owed, the register
+reserves two cells and that word, 55 words at most. The free count lags the
+reads by the two synchronizers and the read pointer's decode register, about
+4 core and 3 ``cb_clk`` cycles, or 8 words at the full rate. That leaves a
+margin of 128 - 55 - 8 = 65 words above the reserve, which covers a hold of
+about 68 core cycles at the full cell rate. ``close_rate`` checks the result
+at the pins: ``cb_clav`` stays high at every edge while a cell waits.
 
 The packet bus moves 2 bytes every 10 ns (200 Mbyte/s), while the cell bus
 delivers 48 payload bytes every 270 ns (178 Mbyte/s). A frame of N cells
@@ -501,8 +519,8 @@ ordinary timed path rather than a crossing. The crossings are:
   the command and the read data held stable from one toggle to the next,
 - the core's ready level (tables initialised, datapath out of reset) into
   ``cell_ingress``,
-- the CB and PB soft-reset levels into the asynchronous inputs of their
-  ``reset_sync``,
+- the CB and PB soft-reset levels into the first two flip-flops of their
+  ``bus_reset_sync``,
 - any configuration bit read in another domain, which is quasi-static and
   listed as static with its reason.
 
@@ -528,10 +546,12 @@ Each clock domain but SPI has a reset of its own, released through a
      - ``cell_parse``, ``reassembly``, ``payload_store``, ``buffer_manager``,
        ``completion_queue``, ``egress_reader`` and the core sides of both FIFOs
    * - ``cb_rst_n``
-     - ``rst_n`` and not CB, through ``reset_sync`` on ``cb_clk``
+     - ``rst_n``, and CB synchronized to ``cb_clk``, through
+       ``bus_reset_sync`` on ``cb_clk``
      - ``cell_ingress`` and the write side of the cell FIFO
    * - ``pb_rst_n``
-     - ``rst_n`` and not PB, through ``reset_sync`` on ``pb_clk``
+     - ``rst_n``, and PB synchronized to ``pb_clk``, through
+       ``bus_reset_sync`` on ``pb_clk``
      - ``packet_egress`` (with the ``pb_pa`` capture register) and the read
        side of the packet FIFO
    * - ``rst_n`` directly
@@ -546,15 +566,28 @@ end of the SPI handshake are reset by ``rst_n`` alone. A soft reset therefore
 does not clear the register that requested it or a command that is being
 handed over. Each soft reset is a level from a timer in the register file,
 started by a CONTROL write and ended by the timer after the length given in
-the interface specification (section Resets). The level is combined with
-``rst_n`` at the asynchronous input of the domain's ``reset_sync``, so the
-soft reset asserts at once and releases in step with the domain's clock. In
-shift mode ``reset_sync`` passes ``rst_n`` straight through, so a soft-reset
-register loaded by the scan chain cannot reset a chain.
+the interface specification (section Resets). DP is a core clock level, and
+it is combined with ``rst_n`` at the asynchronous input of ``u_dp_reset``, so
+it asserts at once and releases in step with the core clock.
 
-Every reset asserts asynchronously, so a reset's minimum length only has to
-cover the spread of the reset network and the two flip-flops of each
-``reset_sync`` it passes, a few cycles of the slowest clock it reaches. The
+CB and PB must not change the bus outputs off their own clock, because the
+device on the other side samples them at every edge. Each goes through two
+flip-flops on its bus clock in ``bus_reset_sync``. The synchronized level
+(``idle``) first makes the bus side idle at the next edge: ``cb_clav``
+loads 0, and ``packet_egress`` stops taking words, so its outputs load the
+idle values. One edge later the domain's reset asserts, and it only clears
+registers that already hold their reset values. The release follows the
+level's fall by two edges, as in ``reset_sync``. ``rst_n`` still clears
+every flip-flop of ``bus_reset_sync`` at once. For example, a CB soft reset
+written while cells flow lowers ``cb_clav`` at the third or fourth
+``cb_clk`` edge after the timer starts and clears the write side of the
+cell FIFO one edge later. In shift mode both synchronizers pass ``rst_n``
+straight through, so a soft-reset register loaded by the scan chain cannot
+reset a chain.
+
+A reset's minimum length only has to cover the spread of the reset network
+and the flip-flops of each synchronizer it passes, a few cycles of the
+slowest clock it reaches. The
 lengths in the interface specification (section Resets) leave a wide margin
 over that, and the FIFO handshake below works for a reset of any length. After
 ``rst_n`` or a DP soft reset the ports stay closed for the table pass as well.
@@ -576,7 +609,7 @@ other side's. Each side has an alive flag that the other side sees through a
 
 Step 2 makes a reset of any length visible to the peer, because the side in
 reset keeps alive low until the peer has answered. For example, a CB soft reset
-in the middle of a cell clears the write side at once. The read side sees the
+in the middle of a cell clears the write side at a ``cb_clk`` edge. The read side sees the
 write side's alive go low two or three core cycles later, drops its pointers
 and pulses ``cf_flush``, and the parse stage drops the cut cell as a runt if it
 had taken part of it. When the write side comes out of reset, both alive flags
@@ -1380,7 +1413,7 @@ Sizes
    * - unit
      - estimated cells
      - measured
-   * - cell bus side and cell FIFO (64 words)
+   * - cell bus side and cell FIFO at 64 words (128 in Release 1.2)
      - 3,000
      - not counted by unit
    * - parse, reassembly, CRC, trailer
@@ -1478,3 +1511,39 @@ closing layout's synthesis counts 121 cells more than the freeze's, with the
 same registers, after that change and the constraint changes of closure;
 the difference was not traced cell by cell. Release 1.1 changes the
 register file by an ECO (run record ECO of Release 1.1).
+
+Releases
+--------
+
+Release 1.0 is the frozen RTL. Release 1.1 adds the read-and-clear counter
+page at 20 to 2F and ID 4B530002 as an ECO on Release 1.0's routed database
+(``eco/rtl.patch``; the ECO's scripts in ``flow/eco/`` ran up to commit
+4bb8b03). Release 1.2 applies ``eco/release_1_2/rtl.patch`` on top and is
+laid out afresh:
+
+- The CB and PB soft resets go through ``bus_reset_sync`` (section Resets),
+  so ``cb_clav`` and the packet bus outputs change only at an edge of their
+  own clock.
+- The cell FIFO holds 128 words, so a close command cannot lower
+  ``cb_clav`` at the full cell rate (section Rate), and its write side
+  decodes the read pointer into a register of its own.
+- ID reads 4B530003.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure of Release 1.2
+     - value
+     - from
+   * - cells and registers at synthesis
+     - 22,882 cells, with 8,996 registers
+     - synthesis in sign-off run 10
+   * - core
+     - 1,978.08 x 2,770.74 um (4,121 sites by 733 rows), 5.481 mm2, in the
+       same 2,716 x 3,500 um die; about 365 um on each side
+     - ``flow/release.mk``
+   * - starting utilization
+     - 54.1%, and 56.5% with the scan flops at their own size
+     - floorplan check on Release 1.2's placement (run 10)
+
