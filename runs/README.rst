@@ -37,6 +37,8 @@ signoff run 7, ECO    sign-off         -0.263   -0.26    +0.038   \-       0    
 signoff run 7, 1.0    sign-off         -0.263   -0.26    +0.038   0        0     \-          ``20_signoff_run7.rst``
 run 8, extra DRC      DRC only         \-       \-       \-       \-       open  \-          ``21_run8.rst``
 run 9, figures        rebuilt, GDS     \-       \-       \-       \-       \-    \-          ``22_run9.rst``
+Release 1.2 place     placement        \-       \-       \-       0        \-    632,229     ``23_release_1_2.rst``
+signoff run 10, 1.2   sign-off         -0.257   -0.26    +0.064   0        0     \-          ``23_release_1_2.rst``
 ===================== ================ ======== ======== ======== ======== ===== =========== ==========================
 
 The checks of the flow were each run once on a broken input, as
@@ -104,3 +106,14 @@ flush) and the hand-off views of both releases, compared by
 the plan, the design review and the integration notes
 (``22_run9.rst``), among them the global route's 9 gcell edges over the
 adjusted capacity after the repairs, each with free tracks.
+
+Release 1.2 is laid out afresh from the frozen RTL with the patches of
+Releases 1.1 and 1.2, on a core grown to 1,978.08 x 2,770.74 um inside the
+same die (``23_release_1_2.rst``). Its placement row gives the floorplan
+check's starting area. Its global route ended with 4 gcell edges over the
+adjusted capacity by 4 tracks after the repairs, each with free tracks, and
+no edge short of tracks. Run 10 is ``make signoff`` at 13666ec on
+that layout: the whole sign-off command on ``kwango_release12``, the power
+runs at the fast and slow corners and the own checks. It ends ``SIGNOFF
+OPEN`` on the two listed misses. ``signoff.csv`` adds its figures.
+
