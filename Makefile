@@ -24,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
     WORK_HOME=$(abspath $(FLOW_WORK)) KWANGO_NETLIST=$(abspath $(BUILD)/synth/kwango.v) \
     $(FLOW_TOOL_VARS) $(FLOW_LAYOUT_VARS)
 
-.PHONY: all ci route flow-timing signoff signoff-layout power-by-supply drc-extra handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets print-ci-lane-function print-ci-lane-layout
+.PHONY: all ci release-sources route flow-timing signoff signoff-layout power-by-supply drc-extra handoff own-checks synth floorplan place equivalence early check-floorplan check-constraints report-place picture clean FORCE function reset-x print-ci-targets print-ci-lane-function print-ci-lane-layout
 all: ci
 
 # CI: two lanes side by side (scripts/ci_lanes.sh), each target its own pass
@@ -35,7 +35,8 @@ CI_LANE_LAYOUT := release-synth release-floorplan release-place release-check-fl
     release-early release-equivalence release-reset-x
 CI_TARGETS := $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT)
 ci:
-	scripts/ci_lanes.sh $(BUILD)/ci
+	$(MAKE) --no-print-directory release-sources
+	RELEASE_READY=1 scripts/ci_lanes.sh $(BUILD)/ci
 
 print-ci-targets:
 	@echo $(CI_TARGETS)

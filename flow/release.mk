@@ -27,7 +27,11 @@ $(RELEASE_SOURCE)/design.json: $(STAMPS)/release_source.sum
 # which still leaves 13 um between the core ring and the pads.
 RELEASE_CORE_AREA := 369.12 362.88 2347.20 3133.62
 
-release-%: $(RELEASE_SOURCE)/design.json
+# The patched copy on its own. CI makes it first and then sets
+# RELEASE_READY, so that its two lanes do not copy and patch side by side.
+release-sources: $(RELEASE_SOURCE)/design.json
+
+release-%: $(if $(RELEASE_READY),,$(RELEASE_SOURCE)/design.json)
 	$(MAKE) --no-print-directory BUILD=$(RELEASE_BUILD) DESIGN=$(RELEASE_SOURCE)/design.json \
 	    SIGNOFF_NAME=kwango_release12 FLOW_LAYOUT_VARS='CORE_AREA="$(RELEASE_CORE_AREA)"' $*
 
