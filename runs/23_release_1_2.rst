@@ -161,5 +161,9 @@ What was not run
 - The bus plan's extraction of every long bus, and the comparison of the
   timing models with flat timing.
 - The sign-off run of Release 1.0, whose layout and RTL did not change.
-- CI on a clean clone is recorded in the closing note of this work, not
-  here.
+
+CI (``.ci/run``) on a clean clone of 26e15f0 with an empty ``build/`` and
+``HOME`` passed 9 of 9 targets in 16.3 minutes. The first try, on 13666ec,
+failed at ``release-synth``: both lanes made the patched copy at once, and
+one lane's patch ran while the other removed the copy. ``make ci`` now
+makes the copy before the lanes start.
