@@ -162,6 +162,9 @@ What was not run
   timing models with flat timing.
 - The sign-off run of Release 1.0, whose layout and RTL did not change.
 
+CI
+--
+
 CI (``.ci/run``) on a clean clone of 26e15f0 with an empty ``build/`` and
 ``HOME`` passed 9 of 9 targets in 16.3 minutes. The first try, on 13666ec,
 failed at ``release-synth``: both lanes made the patched copy at once, and
